@@ -1,0 +1,710 @@
+Interface of the polar scan correlator
+======================================
+
+The correlator takes the detector's amplitude stream for one radar scan,
+finds for each azimuth-range cell the matching cell of the prior scan after
+ownship translation and heading change, updates that cell's hit history and
+amplitude average, and tells the scan converter which cells hold a
+detection. The prior scan's state lives in external memory and is streamed
+in and out through the memory-controller ports. This note defines every
+port and register of the top level ``scan_correlator`` and of the partition
+``segment_correlator``, fully enough to verify the block from.
+
+A scan has 2,048 azimuth rows (row 0 to 2047, one turn) and 1,024 range
+cells (range 0 to 1023). The four partitions each own one segment of 256
+range cells: segment ``p`` holds ranges ``256p`` to ``256p + 255``.
+
+Data formats
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - width
+     - layout
+   * - cell state
+     - 16
+     - hit history in [15:8] (bit 8 is the newest scan), amplitude average in [7:0]
+   * - detector beat
+     - 32
+     - four consecutive range cells of 8-bit amplitude, lowest range in [7:0]
+   * - memory word (fill, writeback)
+     - 64
+     - states of four consecutive range cells of one row, lowest range in [15:0]
+   * - scan-converter beat
+     - 36
+     - for range index ``r`` within the segment, four fields ``{detect, average}`` of 9 bits,
+       segment 0 (range ``r``) in [8:0] up to segment 3 (range ``768 + r``) in [35:27]
+
+Memory words are numbered by range: word ``w`` holds ranges ``4w`` to
+``4w + 3``. A row has 256 words. On both memory streams a row's words travel
+in segment-interleaved order: beat ``k`` (0 to 255) carries word
+``64 * (k mod 4) + (k div 4)``, so the order is 0, 64, 128, 192, 1, 65, and
+so on.
+
+Every stream port uses valid and ready. A transfer takes place in a cycle in
+which both are high. Once valid is high, the sender holds valid and the
+payload until the transfer. The AXI4-Lite port follows the AXI4-Lite rules.
+
+Correlation function
+--------------------
+
+This section is the bit-exact definition that the reference model and the
+RTL implement. All values are two's-complement integers. ``>>>`` is an
+arithmetic shift right (rounding towards minus infinity), and widths wrap.
+
+Motion settings
+~~~~~~~~~~~~~~~
+
+Each scan uses one set of motion settings:
+
+* translation ``tx``, ``ty``: signed 16 bits, range cells with 8 fraction bits;
+* heading offset ``h``: signed 16 bits, azimuth rows with 8 fraction bits.
+
+The cell at row ``a`` and range ``r`` lies at ``(r cos t, r sin t)`` with
+``t = 2 pi a / 2048``. In the prior scan it lies at ``X = r cos t + tx``,
+``Y = r sin t + ty``, so its mapped range is ``sqrt(X^2 + Y^2)`` and its
+mapped azimuth is ``atan2(Y, X) * 2048 / (2 pi) + h`` rows. The fixed-point
+procedure below computes both, and it is what is verified.
+
+Constants
+~~~~~~~~~
+
+``N_C`` is ``CORDIC_ITERATIONS`` (12 to 16, 14 as built). Angles are held in
+units of 2^-10 row, 21 bits wide, so that they wrap once a turn.
+
+.. list-table::
+   :header-rows: 1
+
+   * - name
+     - value
+   * - ``ATAN[i]``, i = 0 to 17
+     - ``round(atan(2^-i) * 2^20 / pi)``: 262144, 154753, 81767, 41506, 20834,
+       10427, 5215, 2608, 1304, 652, 326, 163, 81, 41, 20, 10, 5, 3
+   * - ``GAIN_TRANSLATION``
+     - 39797, that is ``round(2^16 / K)``, with ``K`` the vectoring gain (1.6467602 for every ``N_C`` from 12 to 16)
+   * - ``GAIN_ROTATION``
+     - 24167, that is ``round(2^16 / (K * K_16))``, with ``K_16`` the gain of the 16-step rotation
+
+Row descriptor (top)
+~~~~~~~~~~~~~~~~~~~~
+
+For each row ``a`` the top computes the descriptor that its four partitions
+receive with the row's first cell.
+
+*Sine and cosine.* With ``q = a[10:9]`` and ``z = a[8:0] * 1024``, start
+from ``x = GAIN_ROTATION``, ``y = 0`` and run 16 rotation steps,
+``i = 0`` to 15::
+
+    if z >= 0:  x, y, z = x - (y >>> i), y + (x >>> i), z - ATAN[i]
+    else:       x, y, z = x + (y >>> i), y - (x >>> i), z + ATAN[i]
+
+Then ``c = (x + 8) >>> 4`` and ``s = (y + 8) >>> 4``, and the quadrant
+gives ``(cos, sin)``: ``(c, s)`` for ``q = 0``, ``(-s, c)`` for 1,
+``(-c, -s)`` for 2 and ``(s, -c)`` for 3. Both are 13-bit signed values,
+about ``2^12 cos t / K`` and ``2^12 sin t / K``.
+
+*Translation.* ``tx_s = (tx * GAIN_TRANSLATION + 2048) >>> 12`` and
+``ty_s`` alike, 20-bit signed, about ``2^12 tx / K``.
+
+*Heading and window centre.* The heading ``h`` is passed on unchanged. The
+window centre is ``c_row = (a + ((h + 128) >>> 8)) mod 2048``, the mapped
+row of a cell that translation does not move.
+
+Partition pipeline
+~~~~~~~~~~~~~~~~~~
+
+Partition ``p`` (its ``segment`` input) receives the cells of a row in
+range order, ``k = 0`` to 255, at range ``r = 256p + k``.
+
+*x/y generator.* ``x = r * cos + tx_s`` and ``y = r * sin + ty_s``, exactly,
+in 24 bits.
+
+*Quadrant pre-rotation.* ``z = h * 4`` in 21 bits. If ``x < 0``, then
+``x, y = -x, -y`` and ``z = z + 2^20``.
+
+*Vectoring CORDIC,* ``i = 0`` to ``N_C - 1``::
+
+    if y >= 0:  x, y, z = x + (y >>> i), y - (x >>> i), z + ATAN[i]
+    else:       x, y, z = x - (y >>> i), y + (x >>> i), z - ATAN[i]
+
+*Mapping.* Mapped range ``rho = (x + 2048) >>> 12`` (0 to about 1,210) and
+mapped row ``m = ((z + 512) >>> 10) mod 2048``.
+
+*Window test.* ``d = (m - c_row) mod 2048``, read as a signed 11-bit value.
+The cell is correlated when all of these hold:
+
+* ``r >= min_range``;
+* ``rho <= 1023``;
+* ``-11 <= d <= 11``, so that rows ``m - 1`` to ``m + 1`` lie in the 25
+  window rows ``c_row - 12`` to ``c_row + 12``;
+* ``256p - 8 <= rho <= 256p + 263``, the segment and its two guards.
+
+A cell that fails the first test only is *inside the minimum range*. A cell
+that passes the first test and fails another is a *window miss*.
+
+*Prior states.* For a correlated cell the prior states ``S[e]``,
+``e = -1, 0, +1``, are the states of rows ``m + e`` at range ``rho`` in the
+prior scan, as held in the window (see the window section). Range cells
+below 0 or above 1023 never occur here.
+
+*Update of a correlated cell.* With ``hist[e] = S[e][15:8]`` and
+``avg[e] = S[e][7:0]``:
+
+* ``hit = amplitude >= threshold``;
+* ``count[e]`` is the number of ones in ``hist[e] & (2^(N-1) - 1)``, the
+  newest ``N - 1`` scans;
+* the selected history is ``hist[e]`` of the largest ``count[e]``. On a tie
+  the centre ``e = 0`` wins, then ``e = -1``, then ``e = +1``;
+* ``avg_prior = max(avg[-1], avg[0], avg[+1])``, taken apart from the history;
+* new history ``= ((selected << 1) | hit) & 0xFF``;
+* new average ``= (3 * avg_prior + amplitude + 2) >> 2``;
+* ``detect`` when the number of ones in ``new_history & (2^N - 1)`` is at
+  least ``M``.
+
+*Uncorrelated cell.* New history ``= hit``, new average ``= amplitude``,
+``detect = hit``.
+
+The maximum of three whole states would let a neighbour's old hit in bit 7
+override the centre's seven recent hits, so the history and the average are
+chosen apart.
+
+Window and memory rows
+~~~~~~~~~~~~~~~~~~~~~~
+
+The prior state of a row is the state written back for that row one turn
+(2,048 rows) earlier. The block numbers rows linearly: each processed row
+gets a 12-bit memory row ``L``, with ``L[10:0]`` the azimuth row and
+``L[11]`` the turn's parity, which toggles whenever a row's azimuth is lower
+than that of the row processed before it and is 0 after a core reset.
+Writeback carries ``L``. The prior of window row ``c_row + e`` is memory row
+``(L + ((h + 128) >>> 8) + e - 2048) mod 4096``.
+
+A prior row that has not been written back since the last restart (defined
+below) holds no state of this block's, so the block uses zero state (history
+0, average 0) for it and sends no request for it. With ``n`` the number of
+rows processed since the restart, saturating at 4095, the prior of window
+row ``c_row + e`` is *written* when ``n + ((h + 128) >>> 8) + e >= 2048``.
+
+A *restart* takes place at the first row after a core reset, and at every
+row whose azimuth is not the successor (mod 2048) of the row processed
+before it. At a restart ``n`` takes the value of the ``RESTART_ROWS``
+register (0 after a configuration reset), and the window is filled anew
+before the row starts. Software writes 4095 there when both memory images
+hold zero state, for example after the controller has cleared them, so that
+the first turn already reads its prior rows from memory.
+
+Settings in force
+~~~~~~~~~~~~~~~~~
+
+The core applies one set of settings (motion, M, N, threshold and minimum
+range) to a whole row. The set in force is the *committed set* (see the
+registers), loaded into the core at every restart and at the first row of
+every turn, that is a row whose azimuth is lower than that of the row before
+it. When the core starts row 2032 and the commit bit is set, the staging
+registers are copied into the committed set and the commit bit clears, so
+the new set is in force from the next row 0, and the window for that row can
+be fetched ahead.
+
+Top level ports
+---------------
+
+All ports are synchronous to the clock in the table, and all resets are
+active low, asserted asynchronously and released through one synchronizer
+per domain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - meaning
+   * - ``clk_core``
+     - in
+     - 1
+     -
+     - core clock, 115 MHz
+   * - ``clk_cfg``
+     - in
+     - 1
+     -
+     - configuration clock, ``clk_core`` divided by two, rising edges aligned
+   * - ``clk_det``
+     - in
+     - 1
+     -
+     - detector clock, 80 MHz, asynchronous
+   * - ``rst_core_n``, ``rst_cfg_n``, ``rst_det_n``
+     - in
+     - 1
+     -
+     - resets of the three domains
+   * - ``det_valid``, ``det_ready``
+     - in, out
+     - 1
+     - clk_det
+     - detector stream handshake
+   * - ``det_data``
+     - in
+     - 32
+     - clk_det
+     - four amplitudes
+   * - ``det_first``
+     - in
+     - 1
+     - clk_det
+     - first beat of a row
+   * - ``det_row``
+     - in
+     - 11
+     - clk_det
+     - azimuth row, valid with ``det_first``
+   * - ``cfg_awvalid``, ``cfg_awready``, ``cfg_awaddr[7:0]``, ``cfg_awprot[2:0]``
+     - 
+     -
+     - clk_cfg
+     - AXI4-Lite write address (``cfg_awprot`` is ignored)
+   * - ``cfg_wvalid``, ``cfg_wready``, ``cfg_wdata[31:0]``, ``cfg_wstrb[3:0]``
+     -
+     -
+     - clk_cfg
+     - AXI4-Lite write data
+   * - ``cfg_bvalid``, ``cfg_bready``, ``cfg_bresp[1:0]``
+     -
+     -
+     - clk_cfg
+     - AXI4-Lite write response
+   * - ``cfg_arvalid``, ``cfg_arready``, ``cfg_araddr[7:0]``, ``cfg_arprot[2:0]``
+     -
+     -
+     - clk_cfg
+     - AXI4-Lite read address (``cfg_arprot`` is ignored)
+   * - ``cfg_rvalid``, ``cfg_rready``, ``cfg_rdata[31:0]``, ``cfg_rresp[1:0]``
+     -
+     -
+     - clk_cfg
+     - AXI4-Lite read data
+   * - ``fill_req_valid``, ``fill_req_ready``
+     - out, in
+     - 1
+     - clk_core
+     - fill request handshake
+   * - ``fill_req_row``
+     - out
+     - 12
+     - clk_core
+     - memory row requested
+   * - ``fill_valid``, ``fill_ready``
+     - in, out
+     - 1
+     - clk_core
+     - fill response handshake
+   * - ``fill_data``
+     - in
+     - 64
+     - clk_core
+     - memory word
+   * - ``fill_row``
+     - in
+     - 12
+     - clk_core
+     - memory row that the word answers
+   * - ``fill_last``
+     - in
+     - 1
+     - clk_core
+     - last word of a row's response
+   * - ``fill_idle``
+     - in
+     - 1
+     - clk_core
+     - high while the controller has no fill response outstanding
+   * - ``wb_valid``, ``wb_ready``
+     - out, in
+     - 1
+     - clk_core
+     - writeback handshake
+   * - ``wb_data``
+     - out
+     - 64
+     - clk_core
+     - memory word
+   * - ``wb_row``
+     - out
+     - 12
+     - clk_core
+     - memory row ``L``
+   * - ``wb_first``, ``wb_last``
+     - out
+     - 1
+     - clk_core
+     - first and last word of a row
+   * - ``conv_valid``, ``conv_ready``
+     - out, in
+     - 1
+     - clk_core
+     - scan-converter handshake
+   * - ``conv_data``
+     - out
+     - 36
+     - clk_core
+     - four ``{detect, average}`` fields
+   * - ``conv_row``
+     - out
+     - 11
+     - clk_core
+     - azimuth row
+   * - ``conv_last``
+     - out
+     - 1
+     - clk_core
+     - last beat of a row
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1
+     -
+     - scan shift enable; test mode (clock gates open, reset synchronizers bypassed)
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 24
+     -
+     - scan chains: [15:0] the partitions' (``4p + j``), [23:16] the top's own
+
+Detector stream
+~~~~~~~~~~~~~~~
+
+The detector sends each row as 256 beats, the first with ``det_first`` high
+and the row's azimuth on ``det_row``. The top buffers two rows.
+
+* After any reset, and after every flush, the port drops beats
+  (``det_ready`` high) until a beat with ``det_first``.
+* A beat with ``det_first`` starts a row when a buffer row is free.
+  Otherwise ``det_ready`` stays low until the core finishes reading a row.
+* Beats 1 to 255 of a row are written in order. Beats after the 256th and
+  before the next ``det_first`` are dropped with ``det_ready`` high.
+* A ``det_first`` that comes before the 256th beat ends the row early. The
+  port holds ``det_ready`` low while the rest of the row is written with
+  zero amplitude, and then takes the waiting beat as the first of the next row.
+* ``det_ready`` is low during ``rst_det_n``, during ``rst_core_n`` and
+  during a flush.
+
+The core reads a row only once all 256 beats are written, and finishes
+every row that it has started. The cells of a row are processed in range
+order within each segment. The row's azimuth determines its sine, cosine
+and window centre.
+
+Fill requests and responses
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The block requests each prior row that it needs once, by memory row, ahead
+of need, and never requests a row that it takes as zero state. The
+controller answers requests in order, each with the row's 256 words in
+segment-interleaved order, every word tagged with ``fill_row``, the last one
+with ``fill_last``. At most two requests are outstanding. The block matches
+words to outstanding requests in order and drops any word whose
+``fill_row`` differs from the oldest outstanding request's row.
+
+After a core reset the block takes and drops every fill word
+(``fill_ready`` high) and issues no request until it has sampled
+``fill_idle`` high, so that a response to a request from before the reset
+can never be taken for a new one. The controller must hold ``fill_idle``
+low from the acceptance of a request until the last word of its response
+has been taken.
+
+Each word goes to its own segment, and the two words at each segment edge
+are also copied into the neighbouring segment's guard. The guards below
+range 0 and above range 1023 hold zero state.
+
+Writeback and scan-converter output
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each processed row gives 256 writeback words with ``wb_row = L``, in
+segment-interleaved order, the first with ``wb_first``, the last with
+``wb_last``, and 256 scan-converter beats (``r = 0`` to 255) with
+``conv_row`` the azimuth, the last with ``conv_last``. Rows leave in the
+order they were processed. A core reset cuts the row in progress, so the
+controller can see a row that has ``wb_first`` and no ``wb_last``.
+
+Configuration registers
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The AXI4-Lite port runs on ``clk_cfg``. A write is taken when its address
+and data are both valid, in one cycle (``cfg_awready`` and ``cfg_wready``
+rise together), and then answered on the B channel before the next write is
+taken. Reads are answered one at a time on the R channel. Reads and writes
+are independent. Byte strobes are honoured. Every response is OKAY. An
+address that is not listed reads as zero and ignores writes. A read and a
+write of the same register in one cycle return the value from before the
+write.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - fields
+     - reset
+   * - 0x00
+     - ``ID``
+     - RO
+     - [31:0] 0x50534331
+     - 
+   * - 0x04
+     - ``CONTROL``
+     - RW
+     - [0] ``COMMIT``: writing 1 sets it, writing 0 leaves it; it clears when the set is copied
+     - 0
+   * - 0x08
+     - ``TRANSLATION_X``
+     - RW
+     - [15:0] ``tx``, staging
+     - 0
+   * - 0x0C
+     - ``TRANSLATION_Y``
+     - RW
+     - [15:0] ``ty``, staging
+     - 0
+   * - 0x10
+     - ``HEADING``
+     - RW
+     - [15:0] ``h``, staging
+     - 0
+   * - 0x14
+     - ``DETECTION``
+     - RW
+     - [3:0] ``M``, [11:8] ``N``, [23:16] ``threshold``, staging
+     - M 2, N 3, threshold 128
+   * - 0x18
+     - ``MIN_RANGE``
+     - RW
+     - [9:0] ``min_range``, staging
+     - 16
+   * - 0x1C
+     - ``COMMIT_STATUS``
+     - RO
+     - [15:0] the turn count (``SCAN_COUNT``) from which the last copied set applies; [31] a set has been copied since the configuration reset
+     - 0
+   * - 0x20
+     - ``SCAN_COUNT``
+     - RO
+     - [15:0] turns started since the core reset (rows whose azimuth is lower than the previous row's), wrapping
+     - 0
+   * - 0x24
+     - ``ROW_STATUS``
+     - RO
+     - [11:0] memory row ``L`` of the last row started; [31] a row has started since the core reset
+     - 0
+   * - 0x28
+     - ``MISS_COUNT``
+     - RO
+     - [31:0] window-miss cells since the core reset, saturating
+     - 0
+   * - 0x2C
+     - ``ROW_COUNT``
+     - RO
+     - [31:0] rows completed since the core reset, wrapping
+     - 0
+   * - 0x30
+     - ``RESTART_ROWS``
+     - RW
+     - [11:0] the row count ``n`` loaded at a restart; not part of the committed set
+     - 0
+
+``M`` is written as 0 to 8, and a larger value reads back as 8. ``N`` is
+written as 1 to 8, and 0 reads back as 1 and a larger value as 8. The
+registers 0x08 to 0x18 are the staging set. The committed set (motion, M,
+N, threshold, minimum range) is not readable. It is reset only by
+``rst_cfg_n``, to the staging set's reset values. A write to a staging
+register that is taken in the same ``clk_cfg`` cycle as the copy is not
+part of the copied set. A write of ``COMMIT`` in that cycle sets the bit
+again for the next copy.
+
+Resets
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - what it does
+   * - ``rst_det_n`` alone
+     - Empties the detector buffer. The core finishes the row that it is
+       reading. Rows that are complete but not started are dropped. The
+       detector port drops beats until a ``det_first`` after the flush. The
+       next row processed is a restart unless it is the successor of the
+       last row processed.
+   * - ``rst_core_n`` alone
+     - Resets the core and the four partitions and empties the detector
+       buffer. Every output stream stops at once (``wb_valid``,
+       ``conv_valid`` and ``fill_req_valid`` low) and a cut row is not
+       completed. The fill port drains as described above. The core loads
+       the committed set again and restarts at the first complete row
+       written after the flush, with every prior row taken as zero state.
+   * - ``rst_cfg_n`` alone
+     - Returns every register to its reset value, the committed set and
+       ``COMMIT`` included, and ends any AXI transaction in progress
+       without a response. The core keeps the set in force until the next
+       restart or turn, and then loads the committed set's reset values.
+
+While a domain is in reset, none of its ports accepts a transfer:
+``det_ready``, the AXI ready signals, ``fill_ready`` and ``fill_req_valid``,
+``wb_valid`` and ``conv_valid`` are low. The flush that a detector or core
+reset starts ends within 16 cycles of each clock after the later of the two
+resets is released, and until then ``det_ready`` is low.
+
+Partition ports
+---------------
+
+Every partition port is on its north edge and is registered inside the
+partition. All are synchronous to ``clk_core``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``clk_core``, ``rst_core_n``
+     - in
+     - 1
+     - clock; reset, already synchronized at the top
+   * - ``segment``
+     - in
+     - 2
+     - segment index, tied at the top
+   * - ``cell_valid``, ``cell_ready``
+     - in, out
+     - 1
+     - cell stream handshake
+   * - ``cell_amplitude``
+     - in
+     - 8
+     - the cell's amplitude
+   * - ``cell_first``
+     - in
+     - 1
+     - first cell (``k = 0``) of a row, which carries the row descriptor
+   * - ``row_cos``, ``row_sin``
+     - in
+     - 13
+     - the row's cosine and sine, signed
+   * - ``row_tx``, ``row_ty``
+     - in
+     - 20
+     - scaled translation ``tx_s``, ``ty_s``, signed
+   * - ``row_heading``
+     - in
+     - 16
+     - heading offset ``h``, signed
+   * - ``row_centre``
+     - in
+     - 11
+     - window centre ``c_row``
+   * - ``row_centre_slot``
+     - in
+     - 5
+     - bank slot (0 to 27) that holds the window centre row
+   * - ``row_fill_count``
+     - in
+     - 6
+     - fill rows (mod 64) that must be written into the banks before the row's first cell is taken
+   * - ``param_m``, ``param_n``
+     - in
+     - 4
+     - M and N, as the register holds them
+   * - ``param_threshold``
+     - in
+     - 8
+     - hit threshold
+   * - ``param_min_range``
+     - in
+     - 10
+     - minimum range
+   * - ``fill_valid``, ``fill_ready``
+     - in, out
+     - 1
+     - fill stream handshake
+   * - ``fill_data``
+     - in
+     - 64
+     - window word
+   * - ``fill_last``
+     - in
+     - 1
+     - 68th word of a window row
+   * - ``state_valid``, ``state_ready``
+     - out, in
+     - 1
+     - result stream handshake
+   * - ``state_data``
+     - out
+     - 16
+     - the cell's new state
+   * - ``state_detect``
+     - out
+     - 1
+     - detection
+   * - ``state_missed``
+     - out
+     - 1
+     - the cell was a window miss
+   * - ``state_last``
+     - out
+     - 1
+     - last cell (``k = 255``) of a row
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1
+     - scan shift enable; test mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 4
+     - scan chains
+
+The row descriptor and the ``param_*`` inputs are sampled with the accepted
+first cell of each row and apply to that row's 256 cells alone. A row has
+exactly 256 cells, and the next row's first cell follows its last. Results
+leave in cell order, one for each cell.
+
+Window banks
+~~~~~~~~~~~~
+
+The partition holds 28 window rows (slots 0 to 27) of 68 words each, in four
+512x64 banks. Slot ``s`` is in bank ``s mod 4`` at addresses
+``(s div 4) * 68`` to ``(s div 4) * 68 + 67``. Window word ``i`` of a slot
+holds ranges ``256p - 8 + 4i`` to ``256p - 5 + 4i``.
+
+A cell mapped to row ``m = c_row + d`` and range ``rho`` reads word
+``i = (rho - 256p + 8) >> 2``, lane ``rho mod 4``, of slots
+``(row_centre_slot + d + e) mod 28`` for ``e = -1, 0, +1``. Consecutive
+slots lie in different banks, so the three reads never meet in one bank.
+
+Fill rows go to slots in ring order: the first after a reset to slot 0, each
+next one to the next slot, 27 followed by 0. A fill row is 68 words in the
+order of window words 2, 66, 3, 67, 4, 5, ... 63, 64, 0, 65, 1, which is the
+order in which the interleaved memory stream delivers them, and its last
+word has ``fill_last``. The partition writes a fill word into its bank in a
+cycle in which no cell reads that bank, and counts a fill row as written
+once its last word is. It takes a row's first cell only when the count of
+rows written (mod 64) has reached ``row_fill_count``.
+
+The top keeps the ring. It sends a fill row into slot ``s`` only when no
+row that is in the partition, or is waiting to enter it, has ``s`` among its
+window's 25 slots, and it gives each row a ``row_fill_count`` that covers
+the rows that its window needs. A fill word therefore never meets a read of
+its own slot, and the order between a fill write and a read of another slot
+of the same bank is free.
+
+Latency and throughput
+~~~~~~~~~~~~~~~~~~~~~~
+
+A cell that meets no stall leaves at most ``N_C + 9`` cycles after it is taken, that
+is 23 at 14 iterations, measured from the cycle in which ``cell_valid`` and
+``cell_ready`` are high to the first cycle in which its ``state_valid`` is
+high. The partition takes one cell a cycle while its window is filled ahead
+and ``state_ready`` stays high.
