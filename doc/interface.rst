@@ -109,8 +109,8 @@ about ``2^12 cos t / K`` and ``2^12 sin t / K``.
 ``ty_s`` alike, 20-bit signed, about ``2^12 tx / K``.
 
 *Heading and window centre.* The heading ``h`` is passed on unchanged. The
-window centre is ``c_row = (a + ((h + 128) >>> 8)) mod 2048``, the mapped
-row of a cell that translation does not move.
+window centre is ``c_row = (a + ((h + 128) >>> 8)) mod 2048``, the row
+that a cell maps to without translation, to within rounding.
 
 Partition pipeline
 ~~~~~~~~~~~~~~~~~~
@@ -141,8 +141,9 @@ The cell is correlated when all of these hold:
   window rows ``c_row - 12`` to ``c_row + 12``;
 * ``256p - 8 <= rho <= 256p + 263``, the segment and its two guards.
 
-A cell that fails the first test only is *inside the minimum range*. A cell
-that passes the first test and fails another is a *window miss*.
+A cell with ``r < min_range`` is *inside the minimum range*, whatever its
+mapping. A cell that passes the first test and fails another is a *window
+miss*.
 
 *Prior states.* For a correlated cell the prior states ``S[e]``,
 ``e = -1, 0, +1``, are the states of rows ``m + e`` at range ``rho`` in the
@@ -204,8 +205,11 @@ registers), loaded into the core at every restart and at the first row of
 every turn, that is a row whose azimuth is lower than that of the row before
 it. When the core starts row 2032 and the commit bit is set, the staging
 registers are copied into the committed set and the commit bit clears, so
-the new set is in force from the next row 0, and the window for that row can
-be fetched ahead.
+the new set is in force from the next row 0 (or from an earlier restart),
+and the window for that row can be fetched ahead. A row 2032 that is also a
+restart first loads the committed set and then copies, so it runs with the
+set from before the copy. A repeated azimuth is a restart with the same
+memory row, and not a new turn.
 
 Top level ports
 ---------------
@@ -403,7 +407,9 @@ The block requests each prior row that it needs once, by memory row, ahead
 of need, and never requests a row that it takes as zero state. The
 controller answers requests in order, each with the row's 256 words in
 segment-interleaved order, every word tagged with ``fill_row``, the last one
-with ``fill_last``. At most two requests are outstanding. The block matches
+with ``fill_last``. At most two requests are outstanding. A response
+holds every writeback word that the controller took before it took the
+request. The block matches
 words to outstanding requests in order and drops any word whose
 ``fill_row`` differs from the oldest outstanding request's row.
 
@@ -543,7 +549,8 @@ Resets
        ``conv_valid`` and ``fill_req_valid`` low) and a cut row is not
        completed. The fill port drains as described above. The core loads
        the committed set again and restarts at the first complete row
-       written after the flush, with every prior row taken as zero state.
+       written after the flush. With ``RESTART_ROWS`` at 0, every prior row
+       is then taken as zero state until it has been written again.
    * - ``rst_cfg_n`` alone
      - Returns every register to its reset value, the committed set and
        ``COMMIT`` included, and ends any AXI transaction in progress

@@ -1,0 +1,191 @@
+Design review
+=============
+
+The plan was reviewed twice before design work, each time by reading it
+against the requirements and the limits and working concrete cases through
+it. Each row gives the failing case, its severity, the fix now in the plan
+and the interface (or the reason for none), and the test or run that covers
+it. Bench runs are named by their plusargs (``test=...``) and bench:
+``top`` is the ``scan_correlator`` bench, ``partition`` the
+``segment_correlator`` bench, ``model`` the reference model's unit tests.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - With fill returning the previous scan's image, row 2047 holds rows
+       2035 to 2047 and 0 to 12 of scan s-1, while row 0 of scan s+1 needs
+       the same rows of scan s. No slot is reusable, the refill is 25 to 28
+       rows and row 0 runs at about 0.04. A slot of ``(row / 4) mod 7``
+       also maps rows 2044 and 0 together.
+     - serious
+     - The prior of a row is its writeback one turn earlier. Memory rows
+       are 12 bits with the turn's parity in [11], the controller keeps an
+       image for each parity, and the window slides through row 0. Slots
+       come from a ring pointer. The committed set is copied at row 2032 and
+       three spare slots absorb a centre jump of up to 2 rows.
+     - top ``test=workload`` (rows 2030 to 2047 and on past 0, heading
+       moved by 2 rows at the turn, throughput of every row at least 0.8);
+       model numbering tests
+   * - R2
+     - ``state_ready`` falls in cycle t, the registered advance stops the
+       stages only at t+2, the output register is loaded again and a state
+       is lost. The output merge then pairs segments wrongly. ``cell_ready``
+       has the same round trip through the spine.
+     - serious
+     - An elastic buffer at every registered stream boundary, its ready
+       taken from an almost-full level with room for the round trip.
+     - partition and top ``test=backpressure``, every state checked
+   * - R3
+     - A detector reset seen by the core as a pointer of 0 before the reset
+       flag makes a stale row look complete. A reset mid-row, or one ending
+       mid-row, writes beat 140 at word 0 and misframes every later row, as
+       does an early or late ``det_first``.
+     - serious
+     - The write side frames rows (drop until ``det_first``, pad short
+       rows, drop beats past 256). Pointers return to zero by request and
+       acknowledge with the compares masked, and the core finishes a row it
+       started.
+     - top ``test=det_reset``; model framing tests
+   * - R4
+     - A core reset at word 150 of a fill response: the controller sends
+       words 150 to 255 after the reset and the block files them as the
+       first words of its next request.
+     - serious
+     - Every fill word carries ``fill_row`` and unrequested words are
+       dropped. Writeback marks ``wb_first`` and ``wb_last``. See also S6.
+     - top ``test=core_reset``
+   * - R5
+     - Translation and heading written in two writes with the per-scan copy
+       between them. Settings used live, so a configuration reset changes
+       them mid-row. An asynchronous configuration reset changing registers
+       between ``clk_core`` edges on timed paths.
+     - serious
+     - Every setting behind a commit bit, copied at row 2032 for the next
+       scan, with a status register naming the turn that takes it.
+       Configuration registers reset synchronously from their synchronizer.
+     - top ``test=cfg_reset``; model commit tests
+   * - R6
+     - In range order each partition gets its 68 fill words as one burst,
+       and with a translation of 3 cells the filled bank is read one cycle
+       in four, so a row's fill takes 305 to 330 cycles against 320.
+       Range-ordered writeback needs a 192-word row buffer.
+     - serious
+     - Both memory streams in segment-interleaved order.
+     - top ``test=motion`` (translations of 3 and 8 cells) and the top's
+       cell count at first synthesis
+   * - R7
+     - A heading change of 0.3 rows with an integer centre rounds a cell
+       mapped to a + 0.3 to row a, so about a quarter of the cells land one
+       row off.
+     - serious
+     - The descriptor carries the heading with its fraction into the CORDIC
+       angle, rounded once at the end.
+     - model mapping test against floating point (within 0.6 rows at
+       headings 0.3 and -2.7); partition and top ``test=motion``
+   * - R8
+     - The 512x64 needs up to 1.38 ns of hold on its address and 1.22 ns on
+       its data at the slow corner. From rising-edge registers each of a
+       partition's 292 input pins needs about two delay cells, and after the
+       ECO's ban about eight drive-2 buffers each, about 1,750 changed
+       cells against about 800 allowed.
+     - serious
+     - Bank inputs, and both ports of the two-port SRAM, launched from
+       falling-edge registers in the wrappers.
+     - hold-fix cell count per level after routing, and the ECO's changed
+       cells (not run yet)
+   * - R9
+     - ``clk_cfg`` reaches its west-end registers in about 1.1 ns while
+       ``clk_core`` is balanced to about 3.9 ns, so about 74 paths from the
+       configuration registers into the core miss hold by about 2.4 ns.
+     - serious
+     - The ``clk_cfg`` tree follows the ``clk_core`` trunk and is balanced
+       to the same insertion within the 0.8 ns skew.
+     - flat insertion and skew script over both clocks, and the top's
+       hold-fix count (not run yet)
+   * - R10
+     - The size check allows 1.5 times ``cells``, so ceilings of 32,000
+       and 28,000 admit far more than the 78,000-cell plan.
+     - no change
+     - Synthesis settings alone move counts by about half, so the ceilings
+       are twice each level's estimate. The estimate is held by
+       ``CORDIC_ITERATIONS`` and by reporting placed cells against 78,000.
+     - placed cells per level in the README's targets table
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - M = 3, N = 8, centre history 0x7F, a neighbour 0x80. The maximum of
+       whole states picks 0x80, and after a hit the history is 0x01 with no
+       detection, where it should be 0xFF and detect.
+     - serious
+     - The history with most hits in its newest N-1 bits is chosen, the
+       centre winning ties, and the maximum average is taken apart.
+     - model update tests and the ``update`` vectors that every bench run
+       checks its reference against; partition and top benches
+   * - S2
+     - At power-up neither memory image has been written, yet the window is
+       filled from memory, so random histories give false detections for a
+       turn. A later core reset loses the parity, and row 1001 then reads
+       state two turns old.
+     - serious
+     - A prior row not written back since the restart is taken as zero
+       state with no request. ``RESTART_ROWS`` lets software declare
+       cleared images.
+     - top ``test=core_reset`` (memory model starts with random content);
+       model tests of the row count
+   * - S3
+     - At row 2047 the slots hold C-12 to C+15. The next scan's heading is 3
+       rows lower, row 0 needs C-14 to C+10, and C-14 and C-13 have been
+       overwritten. A cell mapped to C-12 reads its neighbour from the slot
+       that holds C+15.
+     - serious
+     - A backward jump, or one beyond the ring, waits for the rows in
+       flight and refills the whole window.
+     - top ``test=heading_back``
+   * - S4
+     - Port budgets taken from the clock pin would leave inputs changing
+       about 3.9 ns before the port registers are clocked, so about 137
+       inputs need about 4 ns of hold delay that the ECO's ban would undo.
+     - none as stated
+     - The limits' port budgets count from the mean clock arrival at the
+       port registers, not from the clock pin, so an input's hold window is
+       the spread of those registers' arrivals (within 0.3 ns of the mean).
+     - hold slack at the ports after the clock tree, and the hold-fix cell
+       count (not run yet)
+   * - S5
+     - After a commit, a core reset alone returns the core's copy to its
+       reset values while the registers still read the programmed ones.
+       The commit bit is clear, so nothing reloads them.
+     - serious
+     - The committed set is kept in registers that only the configuration
+       reset clears, and the core loads it at every restart.
+     - top ``test=core_reset``
+   * - S6
+     - After two core resets the block requests row 990 again while 156
+       words of the old response to row 990 are still to come. They carry
+       the right ``fill_row`` and are stored as words 0 to 155.
+     - serious
+     - After a core reset the block drops every fill word and requests
+       nothing until the controller's ``fill_idle`` is high.
+     - top ``test=core_reset`` (the memory model keeps sending the old
+       response)

@@ -1,0 +1,318 @@
+Polar scan correlator: design plan
+=================================
+
+The correlator sits ahead of the scan converter in the marine radar
+processor. For every azimuth-range cell of the current scan it finds the
+same patch of sea in the prior scan, after ownship translation and heading
+change, and updates the cell's 8-bit hit history and 8-bit amplitude average
+from the prior cell and its two azimuth neighbours. An M-of-N test on the
+new history declares a detection. The scan has 2,048 azimuth rows and 1,024
+range cells. We build it in IHP SG13G2 at 115 MHz as a top level
+(``scan_correlator``) and one hardened partition (``segment_correlator``)
+placed four times, one for each 256-cell range segment.
+
+The ports, registers, data formats and the bit-exact correlation function
+are defined in "Interface of the polar scan correlator". This note gives the
+structure behind them, the floorplan, the clocks, and the sizes and margins
+that the implementation rests on.
+
+Structure
+---------
+
+Partition
+~~~~~~~~~
+
+Each partition takes one cell a cycle and runs one pipeline:
+
+* **Input buffer.** An elastic buffer for the cell stream, which also holds
+  the row descriptor and the detection settings of the row's first cell.
+* **x/y generator.** Loads ``256p * cos + tx_s`` at a row's first cell and
+  then steps x and y by the row's cosine and sine, so the product
+  ``r * cos`` is never formed. The descriptor's values are already divided
+  by the CORDIC gain, so no gain stage is needed.
+* **Vectoring CORDIC.** Quadrant pre-rotation, then one iteration a stage.
+  The angle accumulator starts at the heading offset with its fraction, so
+  the mapped azimuth is rounded once, at the end. The amplitude and the
+  cell's tags travel alongside.
+* **Mapping and window test.** Rounds range and azimuth, tests the window,
+  and forms the word index, lane and the three slots.
+* **Scheduler.** The three prior rows lie in three different banks. Each
+  bank's capture register keeps the last word read with its address, so a
+  cell whose word is already held reads nothing. With near-identity mapping
+  three cycles in four leave every bank free, and fill words are written in
+  those cycles.
+* **Window banks.** Four 512x64 single-port SRAMs behind a wrapper that
+  launches address, data, mask and enables from falling-edge registers and
+  captures read data at the output pins.
+* **Update unit.** From registered read data: lane select, history
+  selection by recent hits, maximum of the averages, history shift, M-of-N
+  and the first-order average.
+* **Output buffer.** An elastic buffer for the result stream.
+
+The whole pipeline advances on one registered advance signal, which enables
+one clock gate a stage. The scheduler keeps a skid register for the cycle
+that the signal takes. Every registered stream boundary has an elastic
+buffer whose ready follows an almost-full level with room for the round
+trip, so back-pressure never overwrites a word that has not been taken.
+
+Top
+~~~
+
+* **Detector buffer.** The two-port 512x32 SRAM holds two rows of 256
+  detector beats, written on ``clk_det`` and read on ``clk_core``. The write
+  side frames rows (drop until ``det_first``, pad short rows, drop excess
+  beats). Word pointers cross in Gray code through two-flop synchronizers,
+  and the row tags sit in a two-entry register file qualified by the same
+  pointers. The core reads a complete row one word a cycle, rotating
+  through the segments, so each partition gets four cells every four cycles.
+* **Row parameters.** A sequential 16-step rotation CORDIC gives each row's
+  sine and cosine while the previous row runs. The translation is scaled by
+  the inverse gain once a scan. The unit also keeps the memory row, the
+  restart count and the settings in force.
+* **Window ring and fill distributor.** One ring of 28 slots serves all four
+  partitions. The distributor requests prior rows one row ahead, sends each
+  memory word to its segment and copies the words at each segment edge into
+  the neighbour's guard, and replaces rows not written since the restart by
+  zero words.
+* **Writeback merge.** Packs four states of one partition into a word and
+  interleaves the partitions, so no row buffer is needed.
+* **Scan-converter output merge.** One small FIFO a partition, one beat for
+  each range index once all four have it.
+* **Configuration registers.** AXI4-Lite on ``clk_cfg``, with a staging set,
+  a commit bit and a committed set that only the configuration reset
+  clears, so a core reset alone resumes with the settings in force.
+
+Pipeline and latency
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - cycles
+   * - input register
+     - 1
+   * - x/y generator and pre-rotation
+     - 1
+   * - CORDIC
+     - 14 (one an iteration)
+   * - mapping and window test
+     - 1
+   * - scheduler register, then the falling-edge bank-input register
+     - 1
+   * - bank read, data captured at the next rising edge
+     - 1
+   * - update
+     - 1
+   * - output register
+     - 1
+   * - total
+     - 21 + 1 = 22 at 14 iterations
+
+The limit is 23 cycles at 14 iterations, plus one for each added iteration,
+because the scan converter allots each row a fixed delay. One cycle is in
+hand, and the history selection may take it (its counts of recent hits sit
+between the capture register and the shift).
+
+Window
+------
+
+A cell's mapped row lies within 11 rows of the window centre, so that rows
+``m - 1`` to ``m + 1`` lie within the centre and 12 rows each side: 25 rows.
+Three more slots take fill and prefetch for the rows ahead, which gives 28.
+Each row holds its segment and an 8-cell guard from each neighbour,
+272 cells or 68 words. At 7 rows a bank the banks hold
+``7 * 68 = 476`` of their 512 words.
+
+Rows are assigned to slots by a ring pointer and not by row number,
+because 2,048 is not a multiple of 28, and the window slides through row 0
+like any other row. A prior row is the state written back one turn
+earlier, so the window for row 0 of a new scan holds rows 2036 to 2047 of
+the current scan's writeback, which the ring already has.
+
+The three spare slots let the window move ahead by up to two extra rows at
+a scan start (a larger heading offset) with no stall, because the next
+scan's heading is known from row 2032. A larger jump stalls for the extra
+rows. A backward jump, or a jump beyond the ring, waits for the rows in
+flight and refills the whole window, as a restart does.
+
+Translation moves a cell's mapped azimuth by up to ``t / r`` radians at
+range ``r`` and translation ``t``, which is 326 t / r rows. The window's
+11 rows therefore cover every cell beyond 89 cells of range at a
+translation of 3 cells, and beyond 237 cells at 8 cells. Nearer cells are
+window misses, counted in ``MISS_COUNT``, unless the minimum range already
+covers them.
+
+Throughput and traffic
+----------------------
+
+A partition's row is 256 cells, so 0.8 allows 320 cycles a row. Fill is 68
+words a row for each partition and 256 words at the fill port, and
+writeback is 256 words a row. Both memory ports are therefore busy 80% of
+the time at 0.8, and fill requests run one row ahead.
+
+In the interleaved order each partition takes one fill word in four. A
+fill row goes into one bank. With unit-slope mapping a cell reads a new
+word of each of three banks once in four cycles, so the filled bank is free
+for at least three cycles in four and a row's 68 words need well under 320
+cycles.
+
+The detector delivers a row in 3.2 us, 368 core cycles, so the core keeps
+up with 30% to spare. Throughput is measured over a row's own span: at a
+partition from its first cell taken to its last, and at the top from the
+row's first output beat to its last. Measured from row to row the top
+would show only the detector's rate (0.70).
+
+Clocks, resets and crossings
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - frequency
+     - period
+     - relation
+   * - ``clk_core``
+     - 115 MHz
+     - 8.695 ns
+     -
+   * - ``clk_cfg``
+     - 57.5 MHz
+     - 17.39 ns
+     - ``clk_core`` divided by two in the chip clock unit, rising edges aligned
+   * - ``clk_det``
+     - 80 MHz
+     - 12.5 ns
+     - asynchronous
+
+* ``clk_det`` reaches ``clk_core`` only through the detector buffer. The
+  pair is bounded by ``set_max_delay -ignore_clock_latency`` of 8.0 ns and
+  a ``set_false_path -hold``, both ways, with no other exception between
+  them.
+* ``clk_cfg`` and ``clk_core`` are timed together and not synchronized. The
+  configuration registers take their reset synchronously from their own
+  synchronizer, so they change only on clock edges, as the timed paths into
+  ``clk_core`` assume. The ``clk_cfg`` tree follows the ``clk_core`` trunk
+  and is balanced to the same insertion delay, within the 0.8 ns skew.
+* Each domain has one reset synchronizer. A detector or core reset flushes
+  the detector buffer: each side learns of the other's reset through a
+  synchronized flag, and the pointers return to zero by request and
+  acknowledge, with the full and empty compares masked meanwhile.
+
+Scan
+----
+
+Full scan, with clock gating throughout. In shift mode every clock runs at
+25 MHz (40 ns). ``test_mode`` holds every clock gate open and bypasses the
+reset synchronizers. Chains are built for each clock domain, at most 1,000
+flops each, stitched by placement along the clock tree's leaves, and never
+end on a synchronizer's first stage. The falling-edge bank-input registers
+come first in their chains. The partition has four chains and the top
+brings out its own and the partitions', 24 in all.
+
+Floorplan
+---------
+
+The block is about 4,520 by 2,055 um (2.2:1). The four partitions stand in
+a row along the south side, about 1,080 by 1,620 um each (1:1.5), segment 0
+in the west, with 40 um channels. A spine about 400 um tall runs along the
+north side:
+
+* the detector-buffer SRAM against the north edge at the west end, with
+  its pins facing south, beside the AXI registers and reset synchronizers;
+* the row parameters west of centre;
+* the output merge at the centre, under the ``conv_`` pins;
+* the fill distributor and writeback merge at the east end, beside the
+  memory-controller pins.
+
+Each partition's buses are registered in the spine above its pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+   * - west, south end
+     - ``clk_core``, ``clk_cfg``, ``clk_det``, resets
+   * - west
+     - ``cfg_``, ``det_``, ``scan_``, ``test_mode``
+   * - east
+     - ``fill_``, ``wb_``
+   * - north, centre
+     - ``conv_``
+
+Inside a partition the four banks are stacked in two facing pairs along the
+south edge, unrotated so that their Metal4 supply pins run upright and
+cross the Metal5 straps: bank 0 mirrored with pins north, a channel, bank 1
+with pins south, then banks 2 and 3 the same way, about 784 by 905 um. The
+capture registers and bank drivers sit in the two pin channels. The strip
+beside the stack and the band to the north hold the logic, which flows
+from the north pins through the x/y generator and the CORDIC to the
+scheduler at the top of the stack, and back north from the update unit.
+The partition's utilization of 52% is counted as the placer counts it,
+cells and macros over the core, with the synthesized netlist before scan.
+
+Layers and power:
+
+* Partitions route signals on Metal1 to Metal5. Their grid is Metal1 rails,
+  Metal5 straps across the banks and TopMetal1 stripes, with supply pins
+  on TopMetal1.
+* The top routes signals on Metal1 to TopMetal1. TopMetal2 carries its grid
+  and pins and joins the partitions' TopMetal1 pins through a macro grid.
+* The 30 mV static drop is split 15 mV to the top and 15 mV to each
+  partition, 1.25% of the 1.2 V supply at each level, because the drops of
+  the two levels add.
+
+Timing budgets
+--------------
+
+* **Bank read.** The 512x64's clock-to-output is 6.4 to 6.7 ns at the slow
+  corner. With 5% OCV (0.34 ns), 0.26 ns of uncertainty and the capture
+  register's setup, about 1.2 ns is left for the wire, so the capture
+  registers stand beside the DOUT pins. The banks may be clocked up to
+  0.3 ns early, inside the skew limit.
+* **Bank inputs.** The macro samples late: setup is negative (down to
+  -1.27 ns) and hold reaches 1.38 ns at the slow corner. Launching from the
+  falling edge holds the inputs half a period (4.35 ns) past the clock with
+  no repair buffers, and still leaves about 4 ns for setup.
+* **Insertion and skew.** The top trunk to the east partition's pin is
+  about 5.7 mm, about 2.3 ns buffered, and each partition's own tree about
+  1.6 ns: about 3.9 ns against the 5.1 ns cap. Skew across every flop and
+  SRAM of ``clk_core`` must stay within 0.8 ns, measured flat.
+* **Ports.** Port budgets count from the mean clock arrival at the port
+  registers, as the sign-off timing rules define them. The memory
+  controller's 3.5 ns leaves 5.2 ns inside, so the east ports are
+  registered within about 100 um of their pins. The partition's own
+  budgets, which are not locked, give 60% of the period outside (5.2 ns)
+  and 40% inside (3.5 ns), and flat timing checks the sum.
+* **ECO margin.** The kit update raises wire capacitance by 10%, so the
+  original is closed with about 0.3 ns of setup slack at the slow corner.
+  Hold-fix cells must stay few, because the ECO may change only 5% of the
+  cells beyond one-for-one swaps of banned cells, and a delay cell swapped
+  for a drive-2 buffer loses most of its delay. Falling-edge bank inputs,
+  ``clk_cfg`` balanced to ``clk_core`` and chains stitched along the tree's
+  leaves keep hold repair small.
+
+Sizes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - estimate
+     - ceiling of the size check
+   * - partition
+     - 16,000 cells and four 512x64 banks
+     - 32,000
+   * - top
+     - 14,000 cells and one two-port 512x32
+     - 28,000
+   * - block
+     - 78,000 placed cells and 17 SRAMs
+     -
+
+The first synthesis counts the cells, and ``CORDIC_ITERATIONS`` is then set
+within 12 to 16 to come nearest 16,000 cells a partition, without padding
+or cutting function.
