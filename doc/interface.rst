@@ -674,7 +674,9 @@ partition. All are synchronous to ``clk_core``.
      - scan chains
 
 The row descriptor and the ``param_*`` inputs are sampled with the accepted
-first cell of each row and apply to that row's 256 cells alone. A row has
+first cell of each row and apply to that row's 256 cells alone. While
+``rst_core_n`` is asserted, ``cell_ready``, ``fill_ready`` and
+``state_valid`` are low. A row has
 exactly 256 cells, and the next row's first cell follows its last. Results
 leave in cell order, one for each cell.
 
@@ -693,24 +695,28 @@ slots lie in different banks, so the three reads never meet in one bank.
 
 Fill rows go to slots in ring order: the first after a reset to slot 0, each
 next one to the next slot, 27 followed by 0. A fill row is 68 words in the
-order of window words 2, 66, 3, 67, 4, 5, ... 63, 64, 0, 65, 1, which is the
-order in which the interleaved memory stream delivers them, and its last
-word has ``fill_last``. The partition writes a fill word into its bank in a
+order of window words 2, 66, 3, 67, 4, 5, ... 63, 64, 0, 65, 1, and its last
+word has ``fill_last``. The top forms this order from the interleaved memory
+stream, in which the lower guard words of segments 1 to 3 come one beat
+before their own words 64 and 65. The partition writes a fill word into its bank in a
 cycle in which no cell reads that bank, and counts a fill row as written
-once its last word is. It takes a row's first cell only when the count of
-rows written (mod 64) has reached ``row_fill_count``.
+once its last word is. It takes a row's first cell (``cell_ready`` high)
+only when the count of rows written has reached ``row_fill_count``, that is
+when ``(written - row_fill_count) mod 64`` is below 32.
 
 The top keeps the ring. It sends a fill row into slot ``s`` only when no
-row that is in the partition, or is waiting to enter it, has ``s`` among its
-window's 25 slots, and it gives each row a ``row_fill_count`` that covers
-the rows that its window needs. A fill word therefore never meets a read of
+row that is in the partition, or is waiting to enter it, reads the row that
+``s`` held before (a waiting row whose ``row_fill_count`` counts the new
+fill row reads the new one), and it gives each row a ``row_fill_count``
+that covers the rows that its window needs. A fill word therefore never meets a read of
 its own slot, and the order between a fill write and a read of another slot
 of the same bank is free.
 
 Latency and throughput
 ~~~~~~~~~~~~~~~~~~~~~~
 
-A cell that meets no stall leaves at most ``N_C + 9`` cycles after it is taken, that
+A cell that meets no stall (``state_ready`` high from the cell's entry to
+its exit) leaves at most ``N_C + 9`` cycles after it is taken, that
 is 23 at 14 iterations, measured from the cycle in which ``cell_valid`` and
 ``cell_ready`` are high to the first cycle in which its ``state_valid`` is
 high. The partition takes one cell a cycle while its window is filled ahead
