@@ -2,7 +2,7 @@
 package psc_pkg;
 
   // SIZING
-  localparam int CORDIC_ITERATIONS = 14;
+  localparam int CORDIC_ITERATIONS = 16;
 
   // SCAN GEOMETRY
   localparam int ROWS = 2048;
@@ -33,5 +33,17 @@ package psc_pkg;
     21'd5215, 21'd2608, 21'd1304, 21'd652, 21'd326, 21'd163,
     21'd81, 21'd41, 21'd20, 21'd10, 21'd5, 21'd3
   };
+
+  // PARTITION
+  localparam int SEGMENT_BANKS = 4;
+  localparam int BANK_ADDRESS_WIDTH = 9;
+  localparam int BANK_WORD_WIDTH = 64;
+  localparam int CELL_STATE_WIDTH = 16;
+  localparam int WINDOW_INDEX_WIDTH = 7;     // window word 0 to 67
+  localparam int WINDOW_SLOT_WIDTH = 5;      // window slot 0 to 27
+  localparam int SEGMENT_FILL_COUNT_WIDTH = 6;
+  localparam int CELL_INFO_WIDTH = 11;       // tag, last, inside minimum range, amplitude
+  localparam int SEGMENT_BUFFER_ADDRESS_WIDTH = 2;
+  localparam int STATE_BUFFER_STORAGE = 3;
 
 endpackage
