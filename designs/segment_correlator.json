@@ -42,7 +42,7 @@
   "model": "model/psc_model.py",
   "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist"],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/segment_correlator/config.mk", "sdc": ["constraints/segment_correlator.sdc"]},
+  "flow": {"config": "flow/segment_correlator/setup.tcl", "sdc": ["constraints/segment_correlator.sdc"]},
   "goal": {"figure": "bench_throughput", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

@@ -57,6 +57,8 @@ module segment_cell_buffer
   // CELL QUEUE
   logic       head_valid;
   logic [8:0] head;
+  logic       admit;
+  logic       push;
   logic       push_first;
 
   segment_fifo #(
@@ -68,13 +70,40 @@ module segment_cell_buffer
     .test_mode(test_mode),
     .in_valid (cell_valid),
     .in_ready (cell_ready),
+    .in_admit (admit),
     .in_data  ({cell_first, cell_amplitude}),
     .out_valid(head_valid),
     .out_data (head),
     .out_pop  (issue)
   );
 
-  assign push_first = cell_valid & cell_ready & cell_first;
+  assign push = cell_valid & cell_ready;
+  assign push_first = push & cell_first;
+
+  // ROW START GATE
+  // Ready for a row's first cell rises only in the cycle after that cell is seen with a
+  // row_fill_count that the written count has reached. The check still holds at the transfer,
+  // because the sender keeps the descriptor and the written count only grows.
+  logic [7:0]                          arrival_position;   // cells taken in this row
+  logic                                first_expected;     // next cell starts a row
+  logic [SEGMENT_FILL_COUNT_WIDTH-1:0] fill_margin;
+  logic                                window_ready;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      arrival_position <= '0;
+    end else if (push) begin
+      arrival_position <= arrival_position + 1'b1;
+    end
+  end
+
+  assign first_expected = push ? arrival_position == 8'd255 : arrival_position == 8'd0;
+
+  // The count runs modulo 64 and the top never fills more than the ring holds ahead, so the
+  // difference read as a signed 6-bit value tells ahead from behind.
+  assign fill_margin = rows_written - row_fill_count;
+  assign window_ready = ~fill_margin[SEGMENT_FILL_COUNT_WIDTH-1];
+  assign admit = ~first_expected | (cell_valid & cell_first & window_ready & ~push);
 
   // ROW TAGS
   // Each row alternates between two descriptor entries. Fewer cells fit between the queue and the
@@ -104,14 +133,13 @@ module segment_cell_buffer
   logic signed [15:0]                  stored_heading [2];
   logic [10:0]                         stored_centre [2];
   logic [WINDOW_SLOT_WIDTH-1:0]        stored_centre_slot [2];
-  logic [SEGMENT_FILL_COUNT_WIDTH-1:0] stored_fill_count [2];
   logic [3:0]                          stored_m [2];
   logic [3:0]                          stored_n [2];
   logic [7:0]                          stored_threshold [2];
   logic [9:0]                          stored_min_range [2];
 
   localparam int DESCRIPTOR_WIDTH = 2 * TRIG_WIDTH + 2 * TRANSLATION_WIDTH + 16 + 11 + WINDOW_SLOT_WIDTH
-                                  + SEGMENT_FILL_COUNT_WIDTH + 4 + 4 + 8 + 10;
+                                  + 4 + 4 + 8 + 10;
 
   for (genvar entry = 0; entry < 2; entry++) begin : g_descriptor
     logic                        clk_entry;
@@ -126,30 +154,22 @@ module segment_cell_buffer
 
     always_ff @(posedge clk_entry) begin
       descriptor <= {row_cos, row_sin, row_tx, row_ty, row_heading, row_centre, row_centre_slot,
-                     row_fill_count, param_m, param_n, param_threshold, param_min_range};
+                     param_m, param_n, param_threshold, param_min_range};
     end
 
     assign {stored_cos[entry], stored_sin[entry], stored_tx[entry], stored_ty[entry],
             stored_heading[entry], stored_centre[entry], stored_centre_slot[entry],
-            stored_fill_count[entry], stored_m[entry], stored_n[entry], stored_threshold[entry],
-            stored_min_range[entry]} = descriptor;
+            stored_m[entry], stored_n[entry], stored_threshold[entry], stored_min_range[entry]} = descriptor;
   end
 
   // ISSUE
-  // A row's first cell waits until the fill rows that its window needs are in the banks. The
-  // count runs modulo 64 and the top never sends more than the ring holds ahead, so the
-  // difference read as a signed 6-bit value tells ahead from behind.
-  logic                                next_tag;
-  logic [SEGMENT_FILL_COUNT_WIDTH-1:0] fill_margin;
-  logic                                window_ready;
+  logic next_tag;
 
   assign next_tag = ~current_tag;
   assign issue_first = head[8];
   assign issue_amplitude = head[7:0];
   assign issue_tag = issue_first ? next_tag : current_tag;
-  assign fill_margin = rows_written - stored_fill_count[next_tag];
-  assign window_ready = ~fill_margin[SEGMENT_FILL_COUNT_WIDTH-1];
-  assign issue = advance & head_valid & (~issue_first | window_ready);
+  assign issue = advance & head_valid;
 
   // READ PORTS
   // A first cell starts from the next entry and the others step by the current one, so the x/y

@@ -267,6 +267,7 @@ module segment_correlator
     .test_mode(test_mode),
     .in_valid (fill_valid),
     .in_ready (fill_ready),
+    .in_admit (1'b1),
     .in_data  ({fill_last, fill_data}),
     .out_valid(fill_word_valid),
     .out_data (fill_word),

@@ -8,6 +8,7 @@ module segment_fifo #(
   input  logic             test_mode,
   input  logic             in_valid,
   output logic             in_ready,
+  input  logic             in_admit,   // lets ready rise next cycle
   input  logic [WIDTH-1:0] in_data,
   output logic             out_valid,
   output logic [WIDTH-1:0] out_data,
@@ -41,7 +42,7 @@ module segment_fifo #(
         read_pointer <= read_pointer + 1'b1;
       end
       count <= count + (ADDRESS_WIDTH + 1)'(push) - (ADDRESS_WIDTH + 1)'(out_pop);
-      in_ready <= count <= (ADDRESS_WIDTH + 1)'(DEPTH - 2);
+      in_ready <= in_admit && count <= (ADDRESS_WIDTH + 1)'(DEPTH - 2);
     end
   end
 

@@ -18,3 +18,23 @@ vars = { SIGNOFF_MODE = "shift" }
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# PORT BUDGETS
+# The partition's own budgets: 60% of the period outside, 40% inside; flat timing checks the sum.
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_pct = [0.0, 60.0]
+output_pct = [0.0, 60.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 16.0]
+output_ns = [0.0, 16.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["func", "shift"]
+driver = "sg13g2_buf_2"
+load_ff = 20.0
