@@ -1,0 +1,42 @@
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] .. lib scan.tcl]
+
+read_stage scan
+read_constraints
+
+# FIRST PLACEMENT
+global_placement -timing_driven -density $place_density
+
+# SCAN CHAINS
+# The enable is freed of its case analysis while repair builds its buffer tree, and held again for timing.
+unset_case_analysis [get_ports scan_en]
+scan_stitch $scan_chains $first_scan_port $max_chain_length $build_dir/place/scan.json
+global_connect
+
+# REPAIR AND FINAL PLACEMENT
+estimate_parasitics -placement
+repair_design
+set_case_analysis [expr {$SIGNOFF_MODE eq "shift"}] [get_ports scan_en]
+global_placement -incremental -timing_driven -density $place_density
+detailed_placement
+optimize_mirroring
+check_placement
+
+# TIMING
+estimate_parasitics -placement
+report_to $build_dir/place/timing.rpt report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 3
+report_to $build_dir/place/summary.rpt report_worst_slack -max -digits 3
+report_to $build_dir/place/summary.rpt -append report_wns -digits 3
+report_to $build_dir/place/summary.rpt -append report_tns -digits 3
+report_to $build_dir/place/summary.rpt -append report_design_area
+report_worst_paths $build_dir/place/worst_paths.rpt 20
+save_stage place
+
+# CONGESTION
+# A throwaway global route after the database is saved, for its overflow map only. It takes the layer
+# adjustments that routing will use, which the placer must not see.
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+report_to $build_dir/place/global_route.rpt \
+  global_route -allow_congestion -verbose -congestion_report_file $build_dir/place/congestion.rpt
