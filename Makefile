@@ -1,0 +1,96 @@
+SHELL := bash
+.SHELLFLAGS := -eo pipefail -c
+.SECONDEXPANSION:
+.DELETE_ON_ERROR:
+.SECONDARY:
+
+LEVELS = segment_correlator scan_correlator
+THREADS = 4
+
+all: $(addprefix synth-,$(LEVELS))
+
+include tools/tools.mk
+-include flow/flow.mk
+
+# RTL
+# Each level reads the files that its design description lists for sign-off, in the same order.
+DESIGN_segment_correlator = designs/segment_correlator.json
+DESIGN_scan_correlator = design.json
+design_files = $(shell python3 -c 'import json, sys; print(*json.load(open(sys.argv[1]))["files"])' $1 2>/dev/null)
+RTL_segment_correlator := $(call design_files,$(DESIGN_segment_correlator))
+RTL_scan_correlator := $(call design_files,$(DESIGN_scan_correlator))
+BLACKBOXES_scan_correlator = segment_correlator
+CLOCKS_segment_correlator = clk_core
+CLOCKS_scan_correlator = clk_core clk_cfg clk_det
+RESETS_segment_correlator = rst_core_n
+RESETS_scan_correlator = rst_core_n rst_cfg_n rst_det_n
+
+# CONTENT STAMPS
+# A stamp holds the hashes of a stage's inputs and is rewritten only when they change, so a stage reruns on
+# content and not on dates.
+define stamp
+@mkdir -p $(@D)
+@{ sha256sum $1; echo '$2'; } >$@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# SYNTHESIS
+synth-%: build/%/synth/synth.v
+	@grep -E '^(cells|registers|area|worst slack)' build/$*/synth/results.txt | sed 's/^/$*: /'
+
+$(LEVELS:%=build/%/synth/inputs.sha256): build/%/synth/inputs.sha256: FORCE
+	$(if $(RTL_$*),,$(error $(DESIGN_$*) lists no RTL files))
+	$(call stamp,$(RTL_$*) constraints/$*.sdc $(SYNTHESIS_FILES),$(SYNTHESIS_VERSION) $(BLACKBOXES_$*))
+
+$(LEVELS:%=build/%/synth/synth.v): build/%/synth/synth.v: build/%/synth/inputs.sha256
+	rm -rf $(@D)/stages
+	SYNTH_BLACKBOXES='$(BLACKBOXES_$*)' $(SYNTHESIS) $* $(@D) $(RTL_$*) >$(@D)/synth.log 2>&1 \
+	  || { tail -20 $(@D)/synth.log; exit 1; }
+	grep -E '^(Warning|Error)' $(@D)/synth.log || true
+
+# TIMING AFTER SYNTHESIS
+# A top is timed flat, with the partition's netlist under each instance.
+TIMING_NETLISTS_segment_correlator = build/segment_correlator/synth/synth.v
+TIMING_NETLISTS_scan_correlator = build/segment_correlator/synth/synth.v build/scan_correlator/synth/synth.v
+
+timing-%: build/%/synth/timing/summary.txt
+	@sed 's/^/$*: /' $<
+	@head -12 build/$*/synth/timing/worst.txt
+
+$(LEVELS:%=build/%/synth/timing/inputs.sha256): build/%/synth/timing/inputs.sha256: FORCE $$(TIMING_NETLISTS_$$*)
+	$(call stamp,$(TIMING_NETLISTS_$*) constraints/$*.sdc scripts/synth_timing.tcl,$(PNR_VERSION))
+
+$(LEVELS:%=build/%/synth/timing/summary.txt): build/%/synth/timing/summary.txt: build/%/synth/timing/inputs.sha256
+	LEVEL=$* NETLIST='$(TIMING_NETLISTS_$*)' REPORTS=$(@D) \
+	  $(PNR) -exit -no_init -threads $(THREADS) scripts/synth_timing.tcl >$(@D)/timing.log 2>&1
+
+# EQUIVALENCE
+# NETLIST names a later netlist of the flow, such as the placed one with scan. The synthesis stages still guide
+# the proof.
+equiv-%: build/%/synth/synth.v
+	$(EQUIVALENCE) $* $(or $(NETLIST),$<) build/$*/synth/stages build/$*/equivalence \
+	  '$(CLOCKS_$*)' '$(RESETS_$*)' $(RTL_$*)
+
+# EARLY SIGN-OFF
+EARLY_INPUT_segment_correlator = build/segment_correlator/synth/synth.v
+EARLY_INPUT_scan_correlator = build/scan_correlator/synth/synth.v
+
+early-%: $$(EARLY_INPUT_$$*)
+	signoff run signoff/$*.toml --early $(EARLY_INPUT_$*) --out build/synth/early_$* -j $(THREADS)
+
+# CONTINUOUS INTEGRATION
+ci-synth: $(addprefix synth-,$(LEVELS)) $(addprefix early-,$(LEVELS))
+
+# The partition is proved on the last netlist that CI builds, placed and with its scan chains.
+ci-equiv: place-segment_correlator
+	$(MAKE) equiv-segment_correlator NETLIST=build/segment_correlator/place/segment_correlator.v
+
+test: ci-synth ci-place ci-equiv
+
+clean-synth:
+	rm -rf $(foreach level,$(LEVELS),build/$(level)/synth build/$(level)/equivalence) build/synth/early_*
+
+.PHONY: all test ci-synth ci-equiv clean-synth
