@@ -109,7 +109,8 @@ about ``2^12 cos t / K`` and ``2^12 sin t / K``.
 ``ty_s`` alike, 20-bit signed, about ``2^12 tx / K``.
 
 *Heading and window centre.* The heading ``h`` is passed on unchanged. The
-window centre is ``c_row = (a + ((h + 128) >>> 8)) mod 2048``, the row
+window centre is ``c_row = (a + ((h + 128) >>> 8)) mod 2048``, with
+``(h + 128) >>> 8`` formed without wrapping to 16 bits (-128 to 128), the row
 that a cell maps to without translation, to within rounding.
 
 Partition pipeline
@@ -395,6 +396,10 @@ and the row's azimuth on ``det_row``. The top buffers two rows.
 * ``det_ready`` is low during ``rst_det_n``, during ``rst_core_n`` and
   during a flush.
 
+The port takes beats into a two-beat input buffer, so ``det_ready`` falls
+up to two beats after a ``det_first`` that finds no free row or that ends a
+short row. The beats taken meanwhile are kept and framed as above.
+
 The core reads a row only once all 256 beats are written, and finishes
 every row that it has started. The cells of a row are processed in range
 order within each segment. The row's azimuth determines its sine, cosine
@@ -439,7 +444,7 @@ Configuration registers
 
 The AXI4-Lite port runs on ``clk_cfg``. A write is taken when its address
 and data are both valid, in one cycle (``cfg_awready`` and ``cfg_wready``
-rise together), and then answered on the B channel before the next write is
+rise together, for one cycle, only once both valids are high), and then answered on the B channel before the next write is
 taken. Reads are answered one at a time on the R channel. Reads and writes
 are independent. Byte strobes are honoured. Every response is OKAY. An
 address that is not listed reads as zero and ignores writes. A read and a
@@ -492,7 +497,7 @@ write.
    * - 0x1C
      - ``COMMIT_STATUS``
      - RO
-     - [15:0] the turn count (``SCAN_COUNT``) from which the last copied set applies; [31] a set has been copied since the configuration reset
+     - [15:0] ``SCAN_COUNT + 1`` at the last copy, the turn from which the copied set applies; [31] a set has been copied since the configuration reset
      - 0
    * - 0x20
      - ``SCAN_COUNT``
@@ -512,7 +517,7 @@ write.
    * - 0x2C
      - ``ROW_COUNT``
      - RO
-     - [31:0] rows completed since the core reset, wrapping
+     - [31:0] rows completed since the core reset, wrapping; a row counts once its last converter beat and last writeback word are formed, up to two cycles before they leave the ports
      - 0
    * - 0x30
      - ``RESTART_ROWS``
@@ -539,7 +544,9 @@ Resets
      - what it does
    * - ``rst_det_n`` alone
      - Empties the detector buffer. The core finishes the row that it is
-       reading. Rows that are complete but not started are dropped. The
+       reading, and the write side restarts at the buffer row after it, so
+       the flush does not wait for that row. Rows that are complete but not
+       started are dropped. A row has started once ``ROW_STATUS`` shows it. The
        detector port drops beats until a ``det_first`` after the flush. The
        next row processed is a restart unless it is the successor of the
        last row processed.

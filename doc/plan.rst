@@ -90,29 +90,32 @@ Pipeline and latency
 
    * - stage
      - cycles
-   * - input register
+   * - x/y generator (the cell is taken into the input queue the cycle before)
      - 1
-   * - x/y generator and pre-rotation
-     - 1
-   * - CORDIC
-     - 14 (one an iteration)
+   * - pre-rotation with the first iteration, then one stage an iteration
+     - ``N_C``, 16
    * - mapping and window test
      - 1
-   * - scheduler register, then the falling-edge bank-input register
+   * - scheduler request register (bank inputs launched on the falling edge)
      - 1
-   * - bank read, data captured at the next rising edge
+   * - bank latches its inputs
      - 1
-   * - update
+   * - capture register at the bank outputs
      - 1
-   * - output register
+   * - update, first stage: lane select, recent-hit counts, history choice, maximum of averages
+     - 1
+   * - update, second stage: shift, M-of-N, average
+     - 1
+   * - output buffer
      - 1
    * - total
-     - 21 + 1 = 22 at 14 iterations
+     - ``N_C + 8``, 24 at 16 iterations
 
 The limit is 23 cycles at 14 iterations, plus one for each added iteration,
-because the scan converter allots each row a fixed delay. One cycle is in
-hand, and the history selection may take it (its counts of recent hits sit
-between the capture register and the shift).
+because the scan converter allots each row a fixed delay, so 25 at 16. The
+pre-rotation shares a stage with the first iteration, which gives the cycle
+that the history selection's counts of recent hits take, and one cycle is
+still in hand.
 
 Window
 ------
@@ -135,6 +138,32 @@ a scan start (a larger heading offset) with no stall, because the next
 scan's heading is known from row 2032. A larger jump stalls for the extra
 rows. A backward jump, or a jump beyond the ring, waits for the rows in
 flight and refills the whole window, as a restart does.
+
+The ring is kept at the top for all four partitions, which share one ring
+position. With ``H = (h + 128) >>> 8``, a row's window is memory rows
+``Qc - 12`` to ``Qc + 12``, where ``Qc = (L + H - 2048) mod 4096``. The ring
+keeps the memory row ``N`` of its next fill, the next slot, and the count of
+fills issued (mod 64):
+
+* A row keeps the ring when its window starts at or after the previous
+  row's and within the rows already fetched. Otherwise (a restart, a
+  backward move, or a jump past the ring) it waits until no row is in
+  flight and rebases the ring at ``Qc - 12``.
+* A fill of row ``N`` is issued only while ``N`` lies less than 28 rows
+  above the window start of the oldest row in flight (a row is in flight
+  until all four partitions have given its last state), and at most the
+  windows of the next two rows ahead, widened at a turn by the committed
+  heading change (0 to 3 rows).
+* A row not written since the restart is sent as 68 zero words a
+  partition, without a request. Other rows are requested, at most two
+  outstanding, and only after ``fill_idle`` has been seen since the reset.
+* A row starts once its window is fetched. Its ``row_centre_slot`` is
+  counted back from the next slot, and its ``row_fill_count`` is the fill
+  count less the fills issued beyond its window.
+
+Measured with the partitions' RTL, a turn whose centre moves 2 rows further
+costs no fill stall, a move of -1 costs nothing, and a move of -3 drains
+and refills the window in about 6,650 cycles.
 
 Translation moves a cell's mapped azimuth by up to ``t / r`` radians at
 range ``r`` and translation ``t``, which is 326 t / r rows. The window's
