@@ -55,14 +55,19 @@ module segment_correlator
   // ADVANCE
   // Every stage moves on this one register. The state buffer's level keeps room for the cycle
   // that the register takes to follow it.
-  logic advance;
-  logic space;
+  logic                     advance;
+  logic [SEGMENT_BANKS-1:0] bank_advance;
+  logic                     space;
 
+  // Each bank's commands take their own copy of the register, because they reach the falling-edge
+  // bank inputs in half a cycle and the original drives every clock gate of the pipeline.
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       advance <= 1'b0;
+      bank_advance <= '0;
     end else begin
       advance <= space;
+      bank_advance <= {SEGMENT_BANKS{space}};
     end
   end
 
@@ -294,6 +299,7 @@ module segment_correlator
     .rst_n          (rst_core_n),
     .test_mode      (test_mode),
     .advance        (advance),
+    .bank_advance   (bank_advance),
     .in_valid       (mapped_valid),
     .in_tag         (mapped_tag),
     .in_last        (mapped_last),

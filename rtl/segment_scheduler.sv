@@ -6,6 +6,7 @@ module segment_scheduler
   input  logic                                          rst_n,
   input  logic                                          test_mode,
   input  logic                                          advance,
+  input  logic [SEGMENT_BANKS-1:0]                      bank_advance,   // copies of advance for the bank commands
 
   input  logic                                          in_valid,
   input  logic                                          in_tag,
@@ -212,19 +213,24 @@ module segment_scheduler
   // A read goes to the bank when its cell leaves the request stage. A fill word takes any bank
   // cycle that no read needs, except while a stalled read waits for its capture, so that the
   // bank's output still holds that read when the pipeline moves on.
+  // The bank inputs are registered on the falling edge and have half a cycle from here. Each bank
+  // therefore decides alone from its own copy of advance, without a select on fill_bank.
   logic [SEGMENT_BANKS-1:0] read_now;
+  logic [SEGMENT_BANKS-1:0] bank_busy;
   logic                     write_now;
 
-  assign read_now = advance ? request_read & {SEGMENT_BANKS{request_valid}} : '0;
-  assign write_now = fill_valid & ~read_now[fill_bank] & ~(sram_valid & sram_read[fill_bank] & ~advance);
-
   for (genvar bank = 0; bank < SEGMENT_BANKS; bank++) begin : g_bank
+    assign read_now[bank] = bank_advance[bank] & request_valid & request_read[bank];
+    assign bank_busy[bank] = bank_advance[bank] ? request_valid & request_read[bank]
+                                                : sram_valid & sram_read[bank];
     assign bank_read[bank] = read_now[bank];
-    assign bank_write[bank] = write_now && fill_bank == 2'(bank);
+    assign bank_write[bank] = fill_valid & (fill_bank == 2'(bank)) & ~bank_busy[bank];
     assign bank_address[bank*BANK_ADDRESS_WIDTH +: BANK_ADDRESS_WIDTH] =
       read_now[bank] ? request_address[bank] : fill_address;
     assign bank_capture[bank] = advance & sram_valid & sram_read[bank];
   end
+
+  assign write_now = |bank_write;
 
   assign bank_write_data = fill_data;
 
