@@ -8,10 +8,14 @@ read_constraints
 global_placement -timing_driven -density $place_density
 
 # SCAN CHAINS
-# The enable is freed of its case analysis while repair builds its buffer tree, and held again for timing.
-unset_case_analysis [get_ports scan_en]
 scan_stitch $scan_chains 0 $max_chain_length $build_dir/place/scan.json
 global_connect
+
+# The constraints are read again because their functional cut of scan_in applies only once scan_in drives
+# the chains. The enable is then freed of its case analysis while repair builds its buffer tree, and held
+# again for timing.
+read_constraints
+unset_case_analysis [get_ports scan_en]
 
 # REPAIR AND FINAL PLACEMENT
 estimate_parasitics -placement

@@ -1,0 +1,60 @@
+Runs
+====
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold WNS (ns)
+     - overflow (edges)
+     - DRC
+     - area (um2)
+   * - ``001-first-synthesis``
+     - segment_correlator
+     - synthesis
+     - +1.29 (fan-out wire estimate)
+     - 0
+     - not run
+     -
+     -
+     - 824,679 (600,410 banks)
+   * - ``001-first-synthesis``
+     - scan_correlator
+     - synthesis
+     - +1.35 (fan-out wire estimate)
+     - 0
+     - not run
+     -
+     -
+     - 455,096 without the partitions
+   * - ``002-placement``, first
+     - segment_correlator
+     - global placement
+     - -1.100
+     - -3.102
+     - not run
+     - 9
+     -
+     - 
+   * - ``002-placement``
+     - segment_correlator
+     - detailed placement
+     - -0.307
+     - -0.307
+     - not run
+     - 15
+     -
+     - 879,981
+   * - ``002-placement``
+     - scan_correlator
+     - detailed placement
+     - +0.507
+     - 0
+     - not run
+     - 27
+     -
+     - 7,032,149 with the partitions
