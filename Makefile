@@ -75,11 +75,20 @@ equiv-%: build/%/synth/synth.v
 	  '$(CLOCKS_$*)' '$(RESETS_$*)' $(RTL_$*)
 
 # EARLY SIGN-OFF
-EARLY_INPUT_segment_correlator = build/segment_correlator/synth/synth.v
+# The partition is judged on the DEF that CI places; CI doesn't place the top, so its netlist stands in.
+EARLY_INPUT_segment_correlator = build/segment_correlator/place/segment_correlator.def
 EARLY_INPUT_scan_correlator = build/scan_correlator/synth/synth.v
 
 early-%: $$(EARLY_INPUT_$$*)
 	signoff run signoff/$*.toml --early $(EARLY_INPUT_$*) --out build/synth/early_$* -j $(THREADS)
+
+# MODEL AND BENCHES
+model-test:
+	python3 -m unittest discover -s model
+
+# Lock, design description, bench runs and mutants of each level, each with its own output folder.
+function-%:
+	signoff run signoff/$*.toml --only lock,design,bench,mutants --out build/ci/function_$* -j $(THREADS)
 
 # CONTINUOUS INTEGRATION
 ci-synth: $(addprefix synth-,$(LEVELS)) $(addprefix early-,$(LEVELS))
@@ -88,9 +97,9 @@ ci-synth: $(addprefix synth-,$(LEVELS)) $(addprefix early-,$(LEVELS))
 ci-equiv: place-segment_correlator
 	$(MAKE) equiv-segment_correlator NETLIST=build/segment_correlator/place/segment_correlator.v
 
-test: ci-synth ci-place ci-equiv
+test: model-test $(addprefix function-,$(LEVELS)) ci-synth ci-place ci-equiv
 
 clean-synth:
 	rm -rf $(foreach level,$(LEVELS),build/$(level)/synth build/$(level)/equivalence) build/synth/early_*
 
-.PHONY: all test ci-synth ci-equiv clean-synth
+.PHONY: all test model-test ci-synth ci-equiv clean-synth

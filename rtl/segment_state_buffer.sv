@@ -112,8 +112,21 @@ module segment_state_buffer
     .clk_gated(clk_head)
   );
 
+  logic [WIDTH-1:0] head_entry;
+
+  assign head_entry = from_storage ? oldest : write_entry;
+
   always_ff @(posedge clk_head) begin
-    {state_last, state_missed, state_detect, state_data} <= from_storage ? oldest : write_entry;
+    {state_missed, state_detect, state_data} <= head_entry[WIDTH-2:0];
+  end
+
+  // The row-end flag is reset, so that no control output is unknown after reset.
+  always_ff @(posedge clk_head or negedge rst_n) begin
+    if (!rst_n) begin
+      state_last <= 1'b0;
+    end else begin
+      state_last <= head_entry[WIDTH-1];
+    end
   end
 
 endmodule
