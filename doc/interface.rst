@@ -393,6 +393,7 @@ and the row's azimuth on ``det_row``. The top buffers two rows.
 * A ``det_first`` that comes before the 256th beat ends the row early. The
   port holds ``det_ready`` low while the rest of the row is written with
   zero amplitude, and then takes the waiting beat as the first of the next row.
+  A reset while a short row is being padded drops that row.
 * ``det_ready`` is low during ``rst_det_n``, during ``rst_core_n`` and
   during a flush.
 
@@ -408,8 +409,11 @@ and window centre.
 Fill requests and responses
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The block requests each prior row that it needs once, by memory row, ahead
-of need, and never requests a row that it takes as zero state. The
+The block requests each prior row that it needs once for each placement
+of its window (a restart or a core reset fetches the window anew), by
+memory row, ahead of need, and never requests a row that it takes as zero
+state. It may request the window rows of up to four successors of the last
+row processed before they arrive. The
 controller answers requests in order, each with the row's 256 words in
 segment-interleaved order, every word tagged with ``fill_row``, the last one
 with ``fill_last``. At most two requests are outstanding. A response
@@ -444,8 +448,8 @@ Configuration registers
 
 The AXI4-Lite port runs on ``clk_cfg``. A write is taken when its address
 and data are both valid, in one cycle (``cfg_awready`` and ``cfg_wready``
-rise together, for one cycle, only once both valids are high), and then answered on the B channel before the next write is
-taken. Reads are answered one at a time on the R channel. Reads and writes
+rise together, for one cycle, only once both valids are high), and then answered on the B channel. The next write is taken at the
+earliest in the cycle of the previous write's B transfer. Reads are answered one at a time on the R channel. Reads and writes
 are independent. Byte strobes are honoured. Every response is OKAY. An
 address that is not listed reads as zero and ignores writes. A read and a
 write of the same register in one cycle return the value from before the
@@ -497,7 +501,7 @@ write.
    * - 0x1C
      - ``COMMIT_STATUS``
      - RO
-     - [15:0] ``SCAN_COUNT + 1`` at the last copy, the turn from which the copied set applies; [31] a set has been copied since the configuration reset
+     - [15:0] ``SCAN_COUNT + 1`` at the last copy, the turn from which the copied set applies; [31] a set has been copied since the configuration reset; a core reset leaves it unchanged
      - 0
    * - 0x20
      - ``SCAN_COUNT``
@@ -568,7 +572,8 @@ While a domain is in reset, none of its ports accepts a transfer:
 ``det_ready``, the AXI ready signals, ``fill_ready`` and ``fill_req_valid``,
 ``wb_valid`` and ``conv_valid`` are low. The flush that a detector or core
 reset starts ends within 16 cycles of each clock after the later of the two
-resets is released, and until then ``det_ready`` is low.
+resets is released, and until then ``det_ready`` is low. ``det_ready`` is
+high again at most 16 ``clk_det`` cycles after that release.
 
 Partition ports
 ---------------
