@@ -79,7 +79,10 @@ equiv-%: build/%/synth/synth.v
 EARLY_INPUT_segment_correlator = build/segment_correlator/place/segment_correlator.def
 EARLY_INPUT_scan_correlator = build/scan_correlator/synth/synth.v
 
-early-%: $$(EARLY_INPUT_$$*)
+EARLY_DEPENDS_segment_correlator = build/segment_correlator/place/segment_correlator.odb
+EARLY_DEPENDS_scan_correlator = $(EARLY_INPUT_scan_correlator)
+
+early-%: $$(EARLY_DEPENDS_$$*)
 	signoff run signoff/$*.toml --early $(EARLY_INPUT_$*) --out build/synth/early_$* -j $(THREADS)
 
 # MODEL AND BENCHES
