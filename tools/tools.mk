@@ -3,7 +3,7 @@ GATESYN = gatesyn
 LAYPNR = laypnr
 POPPY = poppy
 EQCHECK = eqcheck
-export GATESYN EQCHECK
+export GATESYN EQCHECK POPPY
 
 # STEPS
 SYNTHESIS = $(GATESYN) tools/synthesize.tcl
@@ -11,6 +11,8 @@ SYNTHESIS_FILES = tools/synthesize.tcl
 SYNTHESIS_VERSION = $(shell $(GATESYN) --version)
 PNR = $(LAYPNR)
 PNR_VERSION = $(shell $(LAYPNR) --version)
+PNR_HOOKS = tools/layout_hooks.tcl
 SIMULATOR = $(POPPY)
+SIMULATION = tools/simulate.sh
 EQUIVALENCE = tools/equivalence.sh
 OPENROAD = openroad
