@@ -11,6 +11,7 @@ all: $(addprefix synth-,$(LEVELS))
 
 include tools/tools.mk
 -include flow/flow.mk
+include scripts/checks.mk
 
 # RTL
 # Each level reads the files that its design description lists for sign-off, in the same order.

@@ -1,0 +1,76 @@
+# LOCATIONS
+CHECKS_BUILD ?= build/own_checks
+SIGNOFF_OUT ?= build/signoff
+PYTHON ?= python3
+KIT_LEF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+SRAM_LEF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$1.lef
+CHECK_LEVELS = segment_correlator scan_correlator
+check_level = $(if $(filter $1,$(CHECK_LEVELS)),,$(error no level $1: take one of $(CHECK_LEVELS)))
+
+# SCAN SHIFT
+# The stitched netlists of placement. Point these at a later netlist, such as sign-off's layout/final.v, once it exists.
+SCAN_NETLIST_segment_correlator ?= build/segment_correlator/place/segment_correlator.v
+SCAN_CHAINS_segment_correlator ?= build/segment_correlator/place/scan.json
+SCAN_NETLIST_scan_correlator ?= build/scan_correlator/place/scan_correlator.v
+SCAN_CHAINS_scan_correlator ?= build/scan_correlator/place/scan.json
+scan_partition = $(if $(filter scan_correlator,$1),--partition-netlist $(SCAN_NETLIST_segment_correlator) \
+  --partition-chains $(SCAN_CHAINS_segment_correlator))
+
+check-scan-%:
+	$(call check_level,$*)
+	$(PYTHON) scripts/scan_shift.py --level $* --netlist $(SCAN_NETLIST_$*) --chains $(SCAN_CHAINS_$*) \
+	  $(call scan_partition,$*) --simulate '$(SIMULATION)' --work $(CHECKS_BUILD)/scan_shift/$*
+
+# CONTROL OUTPUTS AFTER RESET
+# The RTL, then the synthesized netlist, the top's with the partition's netlist under each instance.
+RESET_NETLISTS_segment_correlator = build/segment_correlator/synth/synth.v
+RESET_NETLISTS_scan_correlator = build/segment_correlator/synth/synth.v build/scan_correlator/synth/synth.v
+
+check-reset-%: $$(RESET_NETLISTS_$$*)
+	$(call check_level,$*)
+	status=0; \
+	$(PYTHON) scripts/reset_x.py --level $* --design $(DESIGN_$*) --simulate '$(SIMULATION)' \
+	  --work $(CHECKS_BUILD)/reset_x/$*/rtl || status=1; \
+	$(PYTHON) scripts/reset_x.py --level $* --netlist $(RESET_NETLISTS_$*) --simulate '$(SIMULATION)' \
+	  --work $(CHECKS_BUILD)/reset_x/$*/netlist || status=1; \
+	exit $$status
+
+# HOLD-FIX CELLS
+HOLD_DEF_segment_correlator ?= build/segment_correlator/final/final.def
+HOLD_DEF_scan_correlator ?= build/scan_correlator/final/final.def
+HOLD_LEFS_segment_correlator ?= $(KIT_LEF) $(call SRAM_LEF,RM_IHPSG13_1P_512x64_c2_bm_bist)
+HOLD_LEFS_scan_correlator ?= $(KIT_LEF) $(call SRAM_LEF,RM_IHPSG13_2P_512x32_c2_bm_bist) \
+  build/segment_correlator/views/segment_correlator.lef
+
+check-hold-%:
+	$(call check_level,$*)
+	$(PYTHON) scripts/hold_share.py --level $* --def $(HOLD_DEF_$*) --lef $(HOLD_LEFS_$*)
+
+# STATIC DROP OF THE BLOCK
+check-ir:
+	$(PYTHON) scripts/ir_sum.py --top $(SIGNOFF_OUT)/scan_correlator/report.json \
+	  --partition $(SIGNOFF_OUT)/segment_correlator/report.json
+
+# FLAT TIMING AND CLOCK TREE
+# Both levels' final netlists and extractions as sign-off wrote them. FLAT_PARASITICS_LEVEL=none times a level
+# without extraction, for a look before routing.
+FLAT_NETLIST_segment_correlator ?= $(SIGNOFF_OUT)/segment_correlator/layout/final.v
+FLAT_NETLIST_scan_correlator ?= $(SIGNOFF_OUT)/scan_correlator/layout/final.v
+FLAT_PARASITICS_segment_correlator ?= $(SIGNOFF_OUT)/segment_correlator/parasitics
+FLAT_PARASITICS_scan_correlator ?= $(SIGNOFF_OUT)/scan_correlator/parasitics
+flat_inputs = --pnr '$(PNR)' --jobs $(or $(THREADS),4) \
+  --top-netlist $(FLAT_NETLIST_scan_correlator) --partition-netlist $(FLAT_NETLIST_segment_correlator) \
+  --top-parasitics $(FLAT_PARASITICS_scan_correlator) --partition-parasitics $(FLAT_PARASITICS_segment_correlator)
+
+check-flat-timing:
+	$(PYTHON) scripts/flat_timing.py $(flat_inputs) --work $(CHECKS_BUILD)/flat_timing
+
+check-flat-clock:
+	$(PYTHON) scripts/flat_timing.py --clock $(flat_inputs) --work $(CHECKS_BUILD)/flat_clock
+
+# ALL
+# make -k own-checks runs every check even where one fails.
+own-checks: $(foreach level,$(CHECK_LEVELS),check-scan-$(level) check-reset-$(level) check-hold-$(level)) \
+  check-ir check-flat-timing check-flat-clock
+
+.PHONY: check-ir check-flat-timing check-flat-clock own-checks
