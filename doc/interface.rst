@@ -687,8 +687,8 @@ partition. All are synchronous to ``clk_core``.
 
 The row descriptor and the ``param_*`` inputs are sampled with the accepted
 first cell of each row and apply to that row's 256 cells alone. While
-``rst_core_n`` is asserted, ``cell_ready``, ``fill_ready`` and
-``state_valid`` are low. A row has
+``rst_core_n`` is asserted, ``cell_ready``, ``fill_ready``,
+``state_valid`` and ``state_last`` are low. A row has
 exactly 256 cells, and the next row's first cell follows its last. Results
 leave in cell order, one for each cell.
 
