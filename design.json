@@ -59,7 +59,8 @@
       "+test=core_reset",
       "+test=cfg_reset",
       "+test=heading_back",
-      "+test=backpressure +seed=2"
+      "+test=backpressure +seed=2",
+      "+test=slow_output"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1229,9 +1229,10 @@ module scan_correlator_tb;
     send_rows(0, 5);
     wait_quiet();
 
-    // 8.5 cells inwards, so segment starts map past the lower guards, and -2.7 rows. Around
-    // row 1024 every cell is pre-rotated with y at zero.
-    write_settings(make_settings(-2176, 0, -691, 3, 4, 111, 5), 1);
+    // 8.5 cells inwards, so segment starts map past the lower guards, and exactly -2.5 rows.
+    // Around row 1024 every cell is pre-rotated with y at zero, and the half row puts m on a
+    // rounding edge that only the direction of the first CORDIC step decides.
+    write_settings(make_settings(-2176, 0, -640, 3, 4, 111, 5), 1);
     send_rows(2031, 3);
     send_rows(0, 4);
     send_rows(1023, 3);
@@ -1517,6 +1518,22 @@ module scan_correlator_tb;
     check_status();
   endtask
 
+  task automatic test_slow_output();
+    start_up();
+    write_register(ADDRESS_RESTART_ROWS, 32'd4095);
+
+    // A sixteenth of a cell across the beams of rows 296 to 311 sweeps the first cells of segment 0
+    // over most of the window within a few cells, so that consecutive cells read different words
+    // of one bank. The slow outputs keep the partitions stalled while those reads are in flight.
+    write_settings(make_settings(-13, 10, 77, 2, 3, 128, 0), 1);
+    send_rows(2031, 2);
+    conv_ready_percent = 25;
+    memory.writeback_ready_percent = 40;
+    send_rows(296, 16);
+    wait_quiet();
+    check_status();
+  endtask
+
   // RUN
   realtime watchdog_limit = 0;
 
@@ -1564,6 +1581,7 @@ module scan_correlator_tb;
       "core_reset":   test_core_reset();
       "cfg_reset":    test_cfg_reset();
       "heading_back": test_heading_back();
+      "slow_output":  test_slow_output();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -482,9 +482,9 @@ module segment_correlator_tb;
     end
     reset_cycles++;
 
-    if (cell_ready !== 1'b0 || fill_ready !== 1'b0 || state_valid !== 1'b0)
-      fail($sformatf("port ready during reset: cell_ready %b fill_ready %b state_valid %b",
-                     cell_ready, fill_ready, state_valid));
+    if (cell_ready !== 1'b0 || fill_ready !== 1'b0 || state_valid !== 1'b0 || state_last !== 1'b0)
+      fail($sformatf("port active during reset: cell_ready %b fill_ready %b state_valid %b state_last %b",
+                     cell_ready, fill_ready, state_valid, state_last));
 
     if (reset_cycles >= reset_hold) begin
       rst_core_n <= 1'b1;
@@ -594,6 +594,9 @@ module segment_correlator_tb;
   endfunction
 
   // DRIVERS
+  // Inputs change through nonblocking assignments in functions called from the clocked block,
+  // where the simulator defers them as it should. In a task called from an initial block it runs
+  // them as blocking ones, so the drivers must stay out of the test sequence.
   function automatic void drive_fill(input bit eager);
     if (!eager && fill_valid && fill_ready !== 1'b1)
       return;
@@ -860,6 +863,13 @@ module segment_correlator_tb;
       wait_cycles(3);
       rows_limit = 5;
       pulse_reset(4);
+
+      // a reset while the output shows a row's last cell
+      phase = "row end at the output";
+      do
+        @(posedge clk_core);
+      while (!(state_valid === 1'b1 && state_last === 1'b1));
+      pulse_reset(3);
     end
 
     phase = "traffic";
