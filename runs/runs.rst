@@ -58,3 +58,39 @@ Runs
      - 27
      -
      - 7,032,149 with the partitions
+   * - ``003-partition-signoff``
+     - segment_correlator
+     - detailed placement
+     - +0.687
+     - 0
+     - not run
+     - 13
+     -
+     - 879,301
+   * - ``003-partition-signoff``
+     - segment_correlator
+     - clock tree and repair
+     - +0.492
+     - 0
+     - +0.051
+     -
+     -
+     - 893,589
+   * - ``003-partition-signoff``
+     - segment_correlator
+     - detailed route, extracted
+     - +0.849
+     - 0
+     - +0.048
+     - 0
+     - 0
+     - 895,344
+   * - ``003-partition-signoff``
+     - segment_correlator
+     - sign-off
+     - +0.829
+     - 0
+     - +0.065
+     - 0
+     - 0
+     - 895,344

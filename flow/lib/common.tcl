@@ -6,6 +6,8 @@ set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set tech_lef $platform_dir/lef/sg13g2_tech.lef
 set cell_lef $kit_dir/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 set slow_corner slow_1p08V_125C
+set fast_corner fast_1p32V_m40C
+set typical_corner typ_1p20V_25C
 set cell_libs [list $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_$slow_corner.lib]
 set site CoreSite
 set site_width 0.48
@@ -14,13 +16,34 @@ set row_height 3.78
 # SESSION
 set level $::env(FLOW_LEVEL)
 set build_dir $::env(FLOW_BUILD)
+set sram_masters {}
+set block_masters {}
+
+# TOOL OPTIONS
+# Options that only the team's own place-and-route tool knows come from the hook file that tools/ names, so the
+# scripts run unchanged in OpenROAD.
+proc tool_options {command} {
+  return {}
+}
+
+if {[info exists ::env(FLOW_HOOKS)] && $::env(FLOW_HOOKS) ne ""} {
+  source $::env(FLOW_HOOKS)
+}
 
 proc sram_lef {name} {
   return $::kit_dir/sg13g2_sram/lef/$name.lef
 }
 
+# The SRAMs' fast view is characterized at -55 C, the cells' at -40 C.
 proc sram_lib {name corner} {
+  set corner [string map {fast_1p32V_m40C fast_1p32V_m55C} $corner]
   return $::kit_dir/sg13g2_sram/lib/${name}_$corner.lib
+}
+
+# A hardened block has a timing view for each corner, named by the corner's role.
+proc block_lib {name corner} {
+  set role [dict get [list $::slow_corner slow $::typical_corner typ $::fast_corner fast] $corner]
+  return $::block_dir/${name}_$role.lib
 }
 
 proc snap {value step} {
@@ -67,6 +90,44 @@ proc read_stage {stage} {
   read_db $::build_dir/$stage/$::level.odb
 }
 
+# Several corners in one session let repair see setup at the slow one and hold at both. A view of the block is
+# written with one corner alone, because with several loaded every arc takes the slowest clock-to-output.
+proc read_views_at {corners} {
+  read_lef $::tech_lef
+  read_lef $::cell_lef
+  foreach lef $::macro_lefs {
+    read_lef $lef
+  }
+  if {[llength $corners] > 1} {
+    define_corners {*}$corners
+    foreach corner $corners {
+      foreach lib [corner_libs $corner] {
+        read_liberty -corner $corner $lib
+      }
+    }
+  } else {
+    foreach lib [corner_libs $corners] {
+      read_liberty $lib
+    }
+  }
+}
+
+proc read_stage_corners {stage} {
+  read_views_at [list $::slow_corner $::fast_corner]
+  read_db $::build_dir/$stage/$::level.odb
+}
+
+proc corner_libs {corner} {
+  set libs [list $::kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_$corner.lib]
+  foreach master $::sram_masters {
+    lappend libs [sram_lib $master $corner]
+  }
+  foreach master $::block_masters {
+    lappend libs [block_lib $master $corner]
+  }
+  return $libs
+}
+
 # The sign-off mode comes from the environment as it does for the sign-off run.
 proc read_constraints {} {
   if {![info exists ::env(SIGNOFF_MODE)]} {
@@ -92,6 +153,13 @@ proc save_stage {stage} {
   set channel [open $folder/views.json w]
   puts $channel "\{\"lefs\": \[[join [lmap lef [concat $::tech_lef $::cell_lef $::macro_lefs] { format {"%s"} $lef }] {, }]\]\}"
   close $channel
+}
+
+# Extracted parasitics reach the timer through a SPEF file.
+proc extract_for_timing {spef} {
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  write_spef $spef
+  read_spef $spef
 }
 
 proc report_to {file args} {

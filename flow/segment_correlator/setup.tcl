@@ -2,6 +2,7 @@ source [file join [file dirname [info script]] .. lib common.tcl]
 
 # VIEWS
 set bank_master RM_IHPSG13_1P_512x64_c2_bm_bist
+set sram_masters [list $bank_master]
 set macro_lefs [list [sram_lef $bank_master]]
 set macro_libs [list [sram_lib $bank_master $slow_corner]]
 
@@ -41,10 +42,26 @@ set strap_width 2.0
 set strap_pitch 18.9
 set strap_offset 4.2
 
+# CLOCK TREE
+set clock_cluster_size 8               ;# the kit's fanout limit binds the leaves
+set clock_max_skew 0.15
+
+# REPAIR
+# Synthesis bars the same cells, which the next kit release bans.
+set repair_dont_use {sg13g2_dlygate4sd* sg13g2_buf_1 sg13g2_inv_1}
+set setup_margin 0.05
+set hold_margin 0.05
+
 # ROUTING
 set min_routing_layer Metal2
 set max_routing_layer Metal5
-set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}   ;# kept off Metal2, which slows detailed routing
+set layer_adjustments {Metal2 0.45 Metal3 0.2 Metal4 0.1 Metal5 0.1}   ;# kept off Metal2, which slows detailed routing
+set diode_cell sg13g2_antennanp
+set antenna_margin 10
+
+# FINISH
+# Decap cells break rule M1.b, so the rows are filled with plain fill cells.
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # SCAN
 set scan_chains 4
