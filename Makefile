@@ -103,7 +103,17 @@ ci-equiv: place-segment_correlator
 
 test: model-test $(addprefix function-,$(LEVELS)) ci-synth ci-place ci-equiv
 
+# SIGN-OFF
+# Every level from its sources to GDS, the partition first because the top's run needs the partition's verdict on
+# the same GDS, then the project's own checks. Every step runs, and the target fails if any of them failed.
+signoff: final-segment_correlator views-segment_correlator final-scan_correlator
+	status=0; \
+	signoff run signoff/segment_correlator.toml -j $(THREADS) || status=1; \
+	signoff run signoff/scan_correlator.toml -j $(THREADS) || status=1; \
+	$(MAKE) -k own-checks || status=1; \
+	exit $$status
+
 clean-synth:
 	rm -rf $(foreach level,$(LEVELS),build/$(level)/synth build/$(level)/equivalence) build/synth/early_*
 
-.PHONY: all test model-test ci-synth ci-equiv clean-synth
+.PHONY: all test model-test ci-synth ci-equiv signoff clean-synth
