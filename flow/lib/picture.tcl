@@ -5,8 +5,15 @@ read_lef $cell_lef
 foreach lef $macro_lefs {
   read_lef $lef
 }
-read_def $build_dir/place/$level.def
+# STAGE
+set stage place
+set def_file $build_dir/place/$level.def
+if {[info exists ::env(FLOW_PICTURE_STAGE)] && $::env(FLOW_PICTURE_STAGE) eq "final"} {
+  set stage final
+  set def_file $build_dir/final/final.def
+}
+read_def $def_file
 
 # The supply grid would hide the cells.
 save_image -width 1600 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-  $build_dir/place/layout.png
+  $build_dir/$stage/layout.png
