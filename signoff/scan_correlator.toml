@@ -27,3 +27,45 @@ name = "segment_correlator"
 lef = "build/segment_correlator/views/segment_correlator.lef"
 gds = "build/segment_correlator/final/final.gds"
 lib = { slow = "build/segment_correlator/views/segment_correlator_slow.lib", typical = "build/segment_correlator/views/segment_correlator_typ.lib", fast = "build/segment_correlator/views/segment_correlator_fast.lib" }
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are stitched after the first global placement, and the scan outputs are tied low in the RTL"
+
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["cfg_bresp", "cfg_rresp"]
+reason = "every AXI4-Lite response is OKAY, as the interface specifies"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_awprot", "cfg_arprot", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "the protection bits are ignored, as the interface specifies, and no writable register field reaches bits 31 to 24"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_detector_writer.write_pointer_gray", "u_detector_writer.request", "u_detector_writer.running", "u_detector_reader.read_pointer_gray", "u_detector_reader.acknowledge"]
+reason = "the detector buffer's Gray pointers and its flush handshake cross between clk_det and clk_core through two-flop synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_detector_writer.row_tags"]
+to = ["u_detector_reader.azimuth"]
+reason = "a row's tag is written with the row's first word and held until the reader has passed the row, and the reader takes it only when it admits the row, which follows from the synchronized write pointer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_cfg_n", "rst_det_n"]
+modes = ["func"]
+reason = "each reset asserts asynchronously and is released through the two-flop synchronizer of its own domain, and the detector domain's synchronizer also takes rst_core_n"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_segment_*.scan_in"]
+reason = "the partitions' chains capture scan_in only while scan_en is high in shift mode, and functional timing cuts it by a false path"

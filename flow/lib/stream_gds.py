@@ -49,8 +49,10 @@ for index in list(layout.each_cell_bottom_up()):
     original = layout.cell(match.group(1)) if match else None
     if original is None or not same_drawing(original, copy):
         continue
-    for parent in list(copy.each_parent_inst()):
-        parent.inst().cell_index = original.cell_index()
+    for parent in list(copy.each_parent_cell()):
+        holder = layout.cell(parent)
+        for instance in [instance for instance in holder.each_inst() if instance.cell_index == index]:
+            instance.cell_index = original.cell_index()
     layout.delete_cell(index)
     merged += 1
 

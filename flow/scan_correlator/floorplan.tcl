@@ -48,10 +48,11 @@ cut_rows -halo_width_x $block_halo -halo_width_y $block_halo
 
 # PINS
 # Clocks at the south end of the west edge, then resets and scan. The configuration and detector ports stand
-# beside the spine, the detector's nearest to the buffer.
+# beside the spine below the buffer, the detector's nearest to it. The margin beside the buffer holds about 16
+# tracks, too few to lead their wires down into the spine.
 set spine_bottom [expr {$core_margin_y + $block_height}]
 spread_groups left $west_south_groups $pin_edge_margin [expr {$spine_bottom - $pin_edge_margin}]
-spread_groups left $west_north_groups [expr {$spine_bottom + $pin_edge_margin}] [expr {$die_height - $pin_edge_margin}]
+spread_groups left $west_north_groups [expr {$spine_bottom + $pin_edge_margin}] [expr {$buffer_y - $buffer_halo}]
 spread_groups right $east_groups [expr {$spine_bottom + $pin_edge_margin}] [expr {$die_height - $pin_edge_margin}]
 set die_middle [expr {$die_width / 2}]
 spread_groups top $north_groups [expr {$die_middle - $north_pin_span / 2}] [expr {$die_middle + $north_pin_span / 2}]

@@ -3,6 +3,7 @@ source [file join [file dirname [info script]] .. lib scan.tcl]
 
 read_stage scan
 read_constraints
+set_dont_use $repair_dont_use
 
 # FIRST PLACEMENT
 global_placement -timing_driven -density $place_density

@@ -1,12 +1,14 @@
 source [file join [file dirname [info script]] .. lib common.tcl]
 
 # VIEWS
-# The partitions come as an abstract of their own placement and a timing view of it.
+# The partitions come as the routed partition's abstract and a timing view of it at each corner.
 set block_master segment_correlator
 set buffer_master RM_IHPSG13_2P_512x32_c2_bm_bist
 set block_dir $::env(FLOW_BLOCK_DIR)
+set sram_masters [list $buffer_master]
+set block_masters [list $block_master]
 set macro_lefs [list [sram_lef $buffer_master] $block_dir/$block_master.lef]
-set macro_libs [list [sram_lib $buffer_master $slow_corner] $block_dir/$block_master.lib]
+set macro_libs [list [sram_lib $buffer_master $slow_corner] [block_lib $block_master $slow_corner]]
 
 # FLOORPLAN
 set core_margin_x 7.68
@@ -54,10 +56,54 @@ set strap_width 2.0
 set strap_pitch 18.9
 set strap_offset 4.2
 
+# CLOCK TREE
+set clock_cluster_size 8               ;# the kit's fanout limit binds the leaves
+set clock_max_skew 0.2
+set clock_delay_buffer sg13g2_buf_2
+set clock_balance_tolerance 0.05
+
+# REPAIR
+set repair_dont_use {sg13g2_dlygate4sd* sg13g2_buf_1 sg13g2_inv_1}
+set setup_margin 0.3
+set hold_margin 0.08
+
+# SHIFT MODE
+# Test mode hands each reset port straight to its reset pins, so in shift mode a whole reset tree lies within the
+# 8 ns bound from the port, counted from the mean clock arrival. Only this mode times the trees, so setup is repaired
+# in it too. The partitions' timing views carry no setup arc on scan_in, which their functional constraints cut, and
+# their reset arcs take credit for the partition's own clock tree, which the bound ignores. The pass bounds the top's
+# share of both by what the partition adds behind its pins at the slow corner.
+set shift_input_delay 16.0
+set scan_in_share 1.5                  ;# port to partition pin
+set block_insertion 1.7                ;# the partition's clock tree at the slow corner, with margin
+
+proc repair_shift_mode {stage} {
+  unset_path_exceptions -setup -from [get_ports scan_in*]
+  set ::env(SIGNOFF_MODE) shift
+  read_constraints
+  set arrival [mean_clock_arrival clk_core $::slow_corner]
+  set scan_pins [get_pins u_segment_*/scan_in*]
+  set reset_pins [get_pins u_segment_*/rst_core_n]
+  set_max_delay [expr {$::shift_input_delay + $arrival + $::scan_in_share}] -from [get_ports scan_in*] -to $scan_pins
+  set_max_delay [expr {8.0 - $::block_insertion}] -ignore_clock_latency -from [get_ports rst_core_n] -to $reset_pins
+  repair_timing -setup -setup_margin $::setup_margin -skip_size_down
+  report_to $::build_dir/$stage/shift_repair.rpt report_worst_slack -max -digits 3
+  unset_path_exceptions -from [get_ports scan_in*] -to $scan_pins
+  unset_path_exceptions -from [get_ports rst_core_n] -to $reset_pins
+  set ::env(SIGNOFF_MODE) func
+  read_constraints
+}
+
 # ROUTING
 set min_routing_layer Metal2
 set max_routing_layer TopMetal1
-set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}   ;# kept off Metal2, which slows detailed routing
+set layer_adjustments {Metal2 0.45 Metal3 0.2 Metal4 0.1 Metal5 0.1 TopMetal1 0.1}   ;# the least that leaves no overflow
+set diode_cell sg13g2_antennanp
+set antenna_margin 10
+
+# FINISH
+# Decap cells break rule M1.b, so the rows are filled with plain fill cells.
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # SCAN
 # The partitions own scan_in[15:0] and scan_out[15:0].
