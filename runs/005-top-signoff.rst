@@ -1,0 +1,83 @@
+Top level through routing and its first sign-off runs
+=====================================================
+
+The top ``scan_correlator`` was taken from placement through its clock
+trees, repair, antenna protection, routing, fill and a GDS merged with the
+partition's, on the partition views of the signed-off partition. The figures
+below come from the sign-off runs of that layout.
+
+Clock trees
+-----------
+
+``clk_core`` enters at the south end of the west edge, runs north in the
+west margin and east along the spine, and drops to each partition's clock
+pin. The top's own sinks are balanced to the partitions' internal insertion,
+and ``clk_cfg`` follows the same trunk. The project's flat clock check
+(``make check-flat-clock``) read both levels' extracted netlists::
+
+    clk_core   14403 sinks, latency 3.407 to 3.773 ns
+    clk_cfg      217 sinks, latency 3.759 to 3.807 ns
+    PASS: clk_core insertion 3.773 ns, at most 5.1
+    PASS: skew over clk_core and clk_cfg 0.399 ns, at most 0.8
+
+Sign-off
+--------
+
+A first run with ``--only`` on the structure, crossing, layout and timing
+groups failed on unlisted constant outputs and unread inputs (the AXI
+responses and protection bits, which the interface fixes), unlisted reset
+crossings, seven ports without a buffer, and reset recovery and setup in
+shift mode into the partitions. The configuration now lists the AXI ports
+and the crossings with their reasons, every switching port gets a buffer,
+and the reset tree was rebuilt. The second run passed all 17 checks it ran:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup slack, slow corner
+     - +0.357 ns
+   * - hold slack, fast corner
+     - +0.048 ns
+   * - clock latency and skew at the top's registers, slow corner
+     - 3.615 ns, 0.166 ns
+   * - clock slew at typical
+     - 60 ps
+   * - static IR drop
+     - 0.53 mV
+   * - placed cells of the top's own
+     - 22,275
+   * - die
+     - 4369.92 x 1973.16 um
+
+The whole run that followed passed every check up to routing, timing,
+power, coverage and the RTL comparison, and failed LVS on one item::
+
+    FAIL  lvs          10 of 11 items passed
+            fail gds/macros: 1 macros differ from their own GDS files: segment_correlator
+
+The GDS merge had kept a renamed copy of the partition cell beside the
+partition's own. It now points every instance at the one partition cell.
+DRC with the extra rules on the 8.6 mm2 die, gate-level simulation and
+mutants were still running when this record was written, so the top has no
+verdict yet.
+
+Own checks on this layout
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - hold-fix share
+     - 204 cells, 0.47% of standard-cell area (partition 0.34%)
+   * - scan shift, every top chain through the partitions
+     - pass
+   * - flat clock insertion and skew
+     - pass (3.773 ns, 0.399 ns)
+   * - flat timing, both modes, slow and fast
+     - setup met (+0.786 ns func, +0.099 ns shift at slow); hold -0.041 ns at fast on ``fill_req_ready`` to ``u_fill_distributor.request_valid``
+   * - summed IR drop
+     - not run: needs the top's whole-run report
