@@ -59,9 +59,16 @@ power, coverage and the RTL comparison, and failed LVS on one item::
 
 The GDS merge had kept a renamed copy of the partition cell beside the
 partition's own. It now points every instance at the one partition cell.
+The top rebuilt from the committed flow gives the same DEF and GDS as this
+layout, and on it ``--only lvs,levels`` passed::
+
+    PASS  lvs          11 of 12 items passed (the twelfth: the pending row, now removed)
+            note: black boxes, not checked inside: segment_correlator (passed in build/signoff/segment_correlator/report.json)
+    PASS  levels       1 of 1 items passed
+
 DRC with the extra rules on the 8.6 mm2 die, gate-level simulation and
-mutants were still running when this record was written, so the top has no
-verdict yet.
+mutants of the whole run were still running when this record was written,
+so the top has no verdict yet.
 
 Own checks on this layout
 -------------------------
