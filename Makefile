@@ -90,9 +90,9 @@ early-%: $$(EARLY_DEPENDS_$$*)
 model-test:
 	python3 -m unittest discover -s model
 
-# Lock, design description, bench runs and mutants of each level, each with its own output folder.
+# Lock, design description, bench runs, mutants and coverage of each level, each with its own output folder.
 function-%:
-	signoff run signoff/$*.toml --only lock,design,bench,mutants --out build/ci/function_$* -j $(THREADS)
+	signoff run signoff/$*.toml --only lock,design,bench,mutants,coverage --out build/ci/function_$* -j $(THREADS)
 
 # CONTINUOUS INTEGRATION
 ci-synth: $(addprefix synth-,$(LEVELS)) $(addprefix early-,$(LEVELS))

@@ -94,3 +94,12 @@ Runs
      - 0
      - 0
      - 895,344
+   * - ``005-top-signoff``
+     - scan_correlator
+     - sign-off
+     - +0.854
+     - 0
+     - +0.060
+     - 0
+     - 0
+     - 8,622,551 die
