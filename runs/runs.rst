@@ -103,3 +103,9 @@ Runs
      - 0
      - 0
      - 8,622,551 die
+
+The pictures in this folder are written by ``flow/lib/picture.tcl``
+(``make picture-LEVEL`` after placement, and with ``FLOW_PICTURE_STAGE=final``
+on the routed DEF), then reduced with ImageMagick (``convert -resize 700x
+-colors 64``, 1000 pixels wide for the top). The sign-off excerpts
+``*_signoff.txt`` are the check lines of each level's whole run.
