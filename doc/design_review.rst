@@ -102,7 +102,7 @@ First review
      - Bank inputs, and both ports of the two-port SRAM, launched from
        falling-edge registers in the wrappers.
      - hold-fix cells after routing: 112 in the partition (0.34% of cell
-       area) and 204 at the top (0.47%); the ECO's changed cells are not
+       area) and 314 at the top (0.73%); the ECO's changed cells are not
        counted yet
    * - R9
      - ``clk_cfg`` reaches its west-end registers in about 1.1 ns while
@@ -111,8 +111,8 @@ First review
      - serious
      - The ``clk_cfg`` tree follows the ``clk_core`` trunk and is balanced
        to the same insertion within the 0.8 ns skew.
-     - flat clock check over both clocks: insertion 3.773 ns, skew 0.399 ns
-       across ``clk_core`` and ``clk_cfg``; the top's 204 hold-fix cells
+     - flat clock check over both clocks: insertion 3.830 ns, skew 0.364 ns
+       across ``clk_core`` and ``clk_cfg``; the top's 314 hold-fix cells
    * - R10
      - The size check allows 1.5 times ``cells``, so ceilings of 32,000
        and 28,000 admit far more than the 78,000-cell plan.
@@ -171,9 +171,9 @@ Second review
      - The limits' port budgets count from the mean clock arrival at the
        port registers, not from the clock pin, so an input's hold window is
        the spread of those registers' arrivals (within 0.3 ns of the mean).
-     - sign-off hold slack after the clock tree (+0.065 ns partition,
-       +0.048 ns top, fast corner); flat timing shows -0.041 ns on one
-       memory-controller input, listed as open
+     - sign-off hold slack (+0.065 ns partition, +0.090 ns top, fast
+       corner); flat timing met hold (+0.041 ns) once the top's hold repair
+       counted its ``clk_core`` inputs 0.25 ns early
    * - S5
      - After a commit, a core reset alone returns the core's copy to its
        reset values while the registers still read the programmed ones.

@@ -6,6 +6,71 @@ trees, repair, antenna protection, routing, fill and a GDS merged with the
 partition's, on the partition views of the signed-off partition. The figures
 below come from the sign-off runs of that layout.
 
+Stages
+------
+
+The table gives the final layout, after the changes below. Setup is taken
+at the slow corner in mode ``func`` and hold at both corners, with 5%
+derates. Placement uses ideal clocks, the clock-tree stage placement
+estimates, and the later stages the flow's own extraction. Area includes
+the four partitions and the detector buffer (6,651,195 um2). Run times are
+on four threads. Detailed routing took 14 s, so it kept four.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - WNS (ns)
+     - TNS (ns)
+     - hold WNS (ns)
+     - overflow (edges)
+     - DRC
+     - area (um2)
+     - run time (s)
+   * - place
+     - -0.066
+     - -0.066
+     -
+     - 0
+     -
+     - 7,038,475
+     - 13
+   * - cts
+     - +0.748
+     - 0
+     - +0.080
+     -
+     -
+     - 7,048,440
+     - 30
+   * - route
+     - +0.940
+     - 0
+     - +0.075
+     - 0
+     - 0
+     - 7,060,364
+     - 41
+   * - final, with the GDS
+     - +0.940
+     - 0
+     - +0.077
+     -
+     - 0
+     - 7,060,364
+     - 72
+   * - sign-off, both modes
+     - +0.561
+     - 0
+     - +0.090
+     -
+     - 0
+     - 7,060,364
+     - 1,430
+
+The placement overflow is read with the routing adjustments. Sign-off's
+worst setup is in mode ``shift``, and it is +0.941 ns in mode ``func``.
+
 Clock trees
 -----------
 
@@ -84,6 +149,70 @@ modes; clock latency 3.573 ns and skew 0.172 ns at the top's registers;
 clock slew 61 ps; IR drop 0.48 mV; 22,219 placed cells; power 105 mW for
 the block on the workload.
 
+Hold on the memory-controller inputs, flat
+------------------------------------------
+
+Timed flat, one input missed hold at the fast corner::
+
+    Startpoint: fill_req_ready (input port clocked by clk_core)
+    Endpoint: u_fill_distributor.request_valid$_DFFE_PP0P_
+                                1.312    1.312   clock network delay (propagated)
+                                1.579    1.579   clock network delay (propagated)
+                                        -0.041   slack (VIOLATED)
+
+The flat session takes the port budgets from the mean arrival over the
+registers of both levels, and at the fast corner the partitions' flops
+arrive about 0.2 ns before the top's own. The top's own run takes the mean
+over the top's registers alone, and met hold on the same path. Hold repair
+in the clock stage now counts the inputs on ``clk_core`` (``fill_``,
+``wb_``, ``conv_``) 0.25 ns early. A hold margin of 0.15 ns on every path
+also cleared it by the flow's own extraction, for 345 more hold buffers
+where the offset takes 110.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before
+     - after
+   * - flat hold, fast corner
+     - -0.041 ns (``fill_req_ready``)
+     - +0.041 ns (inside a partition)
+   * - flat setup, shift mode, slow corner
+     - +0.099 ns
+     - +0.337 ns
+   * - setup slack, sign-off, both modes
+     - +0.854 ns
+     - +0.561 ns
+   * - hold slack, sign-off, fast corner
+     - +0.060 ns
+     - +0.090 ns
+   * - hold-fix cells
+     - 204, 0.47% of cell area
+     - 314, 0.73% of cell area
+   * - flat ``clk_core`` insertion and skew
+     - 3.773 ns, 0.399 ns
+     - 3.830 ns, 0.364 ns
+
+The worst sign-off setup path is now a reset path in shift mode, which the
+shift pass of repair settles differently with the new hold cells. The
+whole run on the new layout, with ``--record``, passed as well::
+
+    PASS  slack        45 of 45 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  lvs          11 of 11 items passed
+    SIGNOFF PASS scan_correlator: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+Setup is +0.941 ns in mode ``func`` and +0.561 ns in mode ``shift`` at the
+slow corner, hold +0.090 ns at the fast corner in both modes. The clock
+latency is 3.579 ns and the skew 0.127 ns at the top's registers, the clock
+slew 60 ps at typical, the IR drop 0.48 mV, and the top has 22,317 placed
+cells.
+
+A run of the same layout with the configuration before ``[decks]`` was
+added ran the kit's extra DRC rules as well, with the partitions as black
+boxes, and passed them in about 50 minutes.
+
 Own checks on this layout
 -------------------------
 
@@ -93,12 +222,12 @@ Own checks on this layout
    * - check
      - result
    * - hold-fix share
-     - 204 cells, 0.47% of standard-cell area (partition 0.34%)
+     - 314 cells, 0.73% of standard-cell area (partition 0.34%)
    * - scan shift, every top chain through the partitions
      - pass
    * - flat clock insertion and skew
-     - pass (3.773 ns, 0.399 ns)
+     - pass (3.830 ns, 0.364 ns)
    * - flat timing, both modes, slow and fast
-     - setup met (+0.786 ns func, +0.099 ns shift at slow); hold -0.041 ns at fast on ``fill_req_ready`` to ``u_fill_distributor.request_valid``
+     - pass: setup +0.786 ns in ``func`` and +0.337 ns in ``shift`` at slow, hold +0.041 ns at fast
    * - summed IR drop
      - pass: VDD 0.85 mV, VSS 0.76 mV (top and partition added)

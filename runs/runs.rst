@@ -97,9 +97,9 @@ Runs
    * - ``005-top-signoff``
      - scan_correlator
      - sign-off
-     - +0.854
+     - +0.561
      - 0
-     - +0.060
+     - +0.090
      - 0
      - 0
      - 8,622,551 die

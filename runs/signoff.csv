@@ -1,18 +1,18 @@
 name,figure,value
 scan_correlator,bench_throughput,1
-scan_correlator,cell_area_um2,406422
+scan_correlator,cell_area_um2,409169
 scan_correlator,core_area_um2,8.5264e+06
 scan_correlator,die_area_um2,8.62255e+06
 scan_correlator,excepted_endpoints,1618
 scan_correlator,exceptions,9
-scan_correlator,hold_slack_ns,0.059927
+scan_correlator,hold_slack_ns,0.089745
 scan_correlator,max_delays_ns,8
 scan_correlator,period_ns,8.695
-scan_correlator,power_mw,105.372
-scan_correlator,setup_slack_ns,0.853935
+scan_correlator,power_mw,105.39
+scan_correlator,setup_slack_ns,0.560842
 scan_correlator,synth_cells,17045
 scan_correlator,timed_endpoints,17559
-scan_correlator,wire_length_um,2.31506e+06
+scan_correlator,wire_length_um,2.31339e+06
 segment_correlator,bench_cordic_iterations,16
 segment_correlator,bench_latency_cycles,24
 segment_correlator,bench_throughput,1

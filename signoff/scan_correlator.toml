@@ -72,6 +72,6 @@ reason = "the partitions' chains capture scan_in only while scan_en is high in s
 
 # DECKS
 # The top holds over 10,000 cells, so its DRC runs the kit's main rules as a release does. The extra rules ran
-# single-threaded for over an hour on the 8.6 mm2 die without ending; the partition runs them and passes.
+# single-threaded for over an hour in the whole run; run alone on the final layout they ended in about 50 minutes and passed.
 [decks]
 extra_rules = false

@@ -52,6 +52,10 @@ repair_shift_mode cts
 repair_timing -setup -setup_margin $setup_margin
 
 # HOLD
+# Flat timing counts the port budgets from the mean arrival over the registers of both levels, and at the fast
+# corner the partitions' flops come about 0.2 ns before the top's. The inputs on clk_core get that much more hold.
+set core_inputs [get_ports -filter "direction == input" {fill_* wb_* conv_*}]
+set_input_delay {*}[at_mean_arrival clk_core] -min -$flat_input_offset -add_delay $core_inputs
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement

@@ -66,6 +66,7 @@ set clock_balance_tolerance 0.05
 set repair_dont_use {sg13g2_dlygate4sd* sg13g2_buf_1 sg13g2_inv_1}
 set setup_margin 0.3
 set hold_margin 0.08
+set flat_input_offset 0.25             ;# the partitions' flops against the top's at the fast corner
 
 # SHIFT MODE
 # Test mode hands each reset port straight to its reset pins, so in shift mode a whole reset tree lies within the
