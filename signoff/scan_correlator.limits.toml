@@ -96,3 +96,9 @@ load_ff = 20.0
 [[goal]]
 figure = "bench_throughput"
 min = 0.8
+
+# OUTLINE
+# Fixed at RTL freeze: four partitions in a row with their channels and the spine above them, about 2.2:1.
+[[goal]]
+figure = "die_area_um2"
+max = 8622600

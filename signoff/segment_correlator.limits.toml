@@ -36,3 +36,9 @@ min = 0.8
 figure = "latency_beyond_cordic_cycles"
 value = "bench_max_latency_cycles - max(bench_cordic_iterations, 14)"
 max = 9
+
+# OUTLINE
+# Fixed at RTL freeze: the core that holds the synthesized cells and the four banks at 52% utilization, 1:1.5.
+[[goal]]
+figure = "die_area_um2"
+max = 1625200
