@@ -68,9 +68,23 @@ check-flat-timing:
 check-flat-clock:
 	$(PYTHON) scripts/flat_timing.py --clock $(flat_inputs) --work $(CHECKS_BUILD)/flat_clock
 
+# PARTITION FEED POINTS
+# The partition's sign-off feeds its stripes where the top's straps cross them, so the table follows both grids,
+# the partition's abstract and the top's floorplan.
+POWER_SOURCES = signoff/segment_correlator_sources.toml
+SOURCES_ABSTRACT ?= build/segment_correlator/views/segment_correlator.lef
+SOURCES_FLOORPLAN ?= build/scan_correlator/floorplan/scan_correlator.def
+power_sources = $(PYTHON) scripts/power_sources.py --abstract $(SOURCES_ABSTRACT) --floorplan $(SOURCES_FLOORPLAN)
+
+power-sources:
+	$(power_sources) --output $(POWER_SOURCES)
+
+check-power-sources:
+	$(power_sources) --check $(POWER_SOURCES)
+
 # ALL
 # make -k own-checks runs every check even where one fails.
 own-checks: $(foreach level,$(CHECK_LEVELS),check-scan-$(level) check-reset-$(level) check-hold-$(level)) \
-  check-ir check-flat-timing check-flat-clock
+  check-ir check-flat-timing check-flat-clock check-power-sources
 
-.PHONY: check-ir check-flat-timing check-flat-clock own-checks
+.PHONY: check-ir check-flat-timing check-flat-clock power-sources check-power-sources own-checks
