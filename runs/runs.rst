@@ -96,6 +96,42 @@ Runs
      - 895,344
    * - ``005-top-signoff``
      - scan_correlator
+     - detailed placement
+     - -0.066
+     - -0.066
+     - not run
+     - 0
+     -
+     - 7,038,475 with the partitions
+   * - ``005-top-signoff``
+     - scan_correlator
+     - clock tree and repair
+     - +0.748
+     - 0
+     - +0.080
+     -
+     -
+     - 7,048,440
+   * - ``005-top-signoff``
+     - scan_correlator
+     - detailed route, extracted
+     - +0.940
+     - 0
+     - +0.075
+     - 0
+     - 0
+     - 7,060,364
+   * - ``005-top-signoff``
+     - scan_correlator
+     - final, with the GDS
+     - +0.940
+     - 0
+     - +0.077
+     -
+     - 0
+     - 7,060,364
+   * - ``005-top-signoff``
+     - scan_correlator
      - sign-off
      - +0.561
      - 0
