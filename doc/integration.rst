@@ -1,0 +1,413 @@
+Polar scan correlator: integration notes
+========================================
+
+The polar scan correlator (``scan_correlator``) is a hard block in IHP SG13G2
+with a 115 MHz core clock. It takes the detector's amplitude stream, trades
+the prior scan's state with external memory through the memory controller,
+and sends detections to the scan converter. The outline is 4369.92 by
+1973.16 um (8.62 mm2). Four copies of the hardened partition
+``segment_correlator``, one for each 256-cell range segment, stand in a row
+along the south side, and a spine along the north side holds the detector
+buffer and the logic shared by the partitions.
+
+Both levels pass sign-off in modes ``func`` and ``shift``, and our own checks
+on the two levels together pass too. Each figure below names the run that
+made it. Partition figures come from the record "Partition through routing
+and first sign-off", top figures from "Top level through routing and its
+first sign-off runs", in both cases from the final layout unless a row says
+otherwise. The kit update still needs an ECO, which is covered at the end.
+
+Outline and pins
+----------------
+
+The block uses every metal layer over its outline. Its signals run on
+Metal2 to TopMetal1 (Metal5 at most inside the partitions) and its power
+grid on TopMetal2, so no chip signal may cross the block. Pins on the west
+and east edges are on Metal3, those on the north edge on Metal4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+   * - west, south end
+     - ``clk_core``, ``clk_cfg``, ``clk_det``, the three resets, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+   * - west, beside the spine
+     - ``cfg_`` (AXI4-Lite), then ``det_`` nearest the detector buffer in the north-west corner
+   * - east, beside the spine
+     - ``wb_``, ``fill_``, ``fill_req_``
+   * - north, a 200 um stretch at the centre
+     - ``conv_``
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - frequency
+     - relation
+   * - ``clk_core``
+     - 115 MHz (8.695 ns)
+     -
+   * - ``clk_cfg``
+     - 57.5 MHz (17.39 ns)
+     - ``clk_core`` divided by two, rising edges aligned at the pins
+   * - ``clk_det``
+     - 80 MHz (12.5 ns)
+     - asynchronous
+
+``clk_core`` and ``clk_cfg`` are timed together and are not synchronized
+inside the block. The constraints define both at their pins with aligned
+rising edges. Any offset between them at the pins, jitter included, must
+fit within the uncertainty that every clock carries (0.05 ns for hold,
+0.26 ns for setup). ``clk_det`` reaches the core only through the detector
+buffer.
+
+Inside the block the ``clk_cfg`` tree follows the ``clk_core`` trunk and is
+balanced to the same insertion. The port budgets in the next section count
+from the mean clock arrival at the block's port registers, not from the
+pin. The chip's tree must therefore treat the ``clk_core`` and ``clk_cfg``
+pins as sinks with the block's own insertion (about 3.6 ns at the slow
+corner, table below), so that the registers facing the block are clocked
+together with its port registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, slow corner unless stated
+     - limit
+     - value
+     - run
+   * - ``clk_core`` insertion, pin to the latest flop or SRAM, flat
+     - 5.1 ns
+     - 3.830 ns
+     - own checks, final layout
+   * - spread of all ``clk_core`` and ``clk_cfg`` sinks, flat
+     - 0.8 ns
+     - 0.364 ns
+     - own checks, final layout
+   * - clock latency and skew at the top's own registers
+     -
+     - 3.579 ns, 0.127 ns
+     - top sign-off
+   * - sink latencies, flat (14,403 ``clk_core`` and 217 ``clk_cfg`` sinks)
+     -
+     - 3.407 to 3.773 ns, 3.759 to 3.807 ns
+     - flat clock check on the first routed top, before the hold-repair change
+   * - clock tree inside a partition, from its ``clk_core`` pin
+     -
+     - 1.684 ns, skew 0.191 ns
+     - partition sign-off, runs 2 and 3
+   * - clock slew at the registers, typical corner
+     - 150 ps
+     - 60 ps top, 70 ps partition
+     - top and partition sign-off
+
+No insertion figure is recorded for ``clk_det``, which has a small tree of
+its own, nor for the block at the fast corner.
+
+Port budgets
+------------
+
+Each port is timed to one clock. A budget is the part of the period left to
+the chip outside the block, set as the input or output delay against the
+mean clock arrival at the block's registers behind the port. The minimum
+delay is 0 on every port, so an input must hold until the clock edge
+reaches those registers, and an output may change from that edge on. Every
+port is timed with an ``sg13g2_buf_2`` driver and a 20 fF load.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - budget each way, mode ``func``
+   * - ``fill_*`` (``fill_req_*`` and ``fill_idle`` included), ``wb_*``
+     - ``clk_core``
+     - 3.5 ns
+   * - ``conv_*``
+     - ``clk_core``
+     - 4.35 ns
+   * - ``det_*``
+     - ``clk_det``
+     - 5.6 ns
+   * - ``cfg_*``
+     - ``clk_cfg``
+     - 8.7 ns
+   * - ``scan_en``, ``test_mode``, ``scan_in`` and ``scan_out`` [15:0] and [22:17]
+     - ``clk_core``
+     - 3.478 ns (40% of the period)
+   * - ``scan_in[16]``, ``scan_out[16]``
+     - ``clk_cfg``
+     - 6.956 ns (40%)
+   * - ``scan_in[23]``, ``scan_out[23]``
+     - ``clk_det``
+     - 5.0 ns (40%)
+
+In mode ``shift`` every clock runs at 40 ns and every port has 16 ns.
+``scan_en`` and ``test_mode`` are held low in functional timing, and setup
+from ``scan_in`` is not timed there. The reset pins are asynchronous. The
+block bounds each one to its synchronizer at 8.0 ns and needs no timing
+relation to any clock from the chip.
+
+Resets
+------
+
+Each domain has an active-low reset that is asserted asynchronously and
+released through a two-flop synchronizer on the domain's own clock. The
+detector domain's synchronizer also takes ``rst_core_n``, so a core reset
+stops ``det_ready`` at once. The configuration registers take their reset
+synchronously from their synchronizer. While a domain is in reset none of
+its ports accepts a transfer.
+
+At power-up we expect this sequence:
+
+* Hold all three resets low with every clock running. Our reset simulation
+  holds them for eight ``clk_cfg`` cycles, and every valid, ready, first and
+  last output is defined from the third ``clk_core`` cycle of the reset on.
+* Release ``rst_cfg_n`` and program the registers. ``RESTART_ROWS`` is read
+  at every restart, so a value meant for the first turn (4095 when both
+  memory images hold zero state) must be written before the first row
+  after the core reset.
+* Release ``rst_core_n`` and ``rst_det_n``. ``det_ready`` rises at most 16
+  ``clk_det`` cycles after the later of the two releases, and the block
+  requests no fill until it has sampled ``fill_idle`` high.
+
+Note that a set written to the staging registers with ``COMMIT`` is copied
+only when the core starts row 2032. After a configuration reset the block
+therefore runs on the reset values until that copy, and the copied set
+takes effect from the next row 0 or restart.
+
+A reset of one domain alone does the following (the interface
+specification, section Resets):
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - effect
+   * - ``rst_det_n``
+     - The detector buffer is emptied. The core finishes the row that it is
+       reading, and complete rows that have not started are dropped. The
+       detector port drops beats until a ``det_first`` after the flush. The
+       next row is a restart unless it follows the last row processed.
+   * - ``rst_core_n``
+     - The core and the four partitions are reset and the detector buffer is
+       emptied. ``wb_valid``, ``conv_valid`` and ``fill_req_valid`` fall at
+       once, and the cut row is not completed, so the controller can see
+       ``wb_first`` without ``wb_last``. The core reloads the committed set
+       and restarts at the first complete row after the flush. With
+       ``RESTART_ROWS`` at 0 every prior row is taken as zero state until it
+       is written again.
+   * - ``rst_cfg_n``
+     - Every register returns to its reset value, the committed set and
+       ``COMMIT`` included, and an AXI transaction in progress ends without
+       a response. The core keeps the set in force until the next restart
+       or turn and then loads the reset values.
+
+Memory controller
+-----------------
+
+The controller holds the prior scan's state. Memory rows are 12 bits wide
+(``L[10:0]`` the azimuth, ``L[11]`` the turn's parity), so it keeps 4,096
+rows of 256 words of 64 bits (8 MiB). Both streams carry a row's words in
+segment-interleaved order, in which beat ``k`` carries word
+``64 * (k mod 4) + (k div 4)``. Each stream moves 256 words a row, which at
+the detector's rate of one row in 3.2 us is 640 MB/s each way. The details
+are in the interface specification, sections Fill requests and responses
+and Writeback and scan-converter output.
+
+Fill:
+
+* The block requests each prior row that it needs by ``fill_req_row``, ahead
+  of need, with at most two requests outstanding. It never requests a row
+  that it takes as zero state.
+* The controller answers requests in order, each with the row's 256 words,
+  every word tagged with ``fill_row`` and the last one with ``fill_last``.
+* A response must hold every writeback word that the controller took before
+  it took the request.
+* The block drops any word whose ``fill_row`` differs from the row of the
+  oldest outstanding request.
+
+Writeback:
+
+* Each processed row leaves as 256 words with ``wb_row`` set to its memory
+  row ``L``, the first with ``wb_first`` and the last with ``wb_last``.
+* Rows leave in the order they were processed.
+
+``fill_idle`` must be high only while the controller has no fill response
+outstanding. It must be held low from the acceptance of a request until the
+last word of its response has been taken. After a core reset the block
+takes and drops every fill word and issues no request until it has sampled
+``fill_idle`` high, because a response to a request from before the reset
+could otherwise be taken for a new one.
+
+Scan and test
+-------------
+
+The block has 24 chains on ``scan_in[23:0]`` and ``scan_out[23:0]``. Chains
+0 to 15 pass through the partitions, chain ``4p + j`` being chain ``j`` of
+partition ``p``, and each holds the 701 or 702 flops of that partition
+chain (partition sign-off, runs 2 and 3). Chains 16 to 23 are the top's
+own, with chain 16 on ``clk_cfg``, 17 to 22 on ``clk_core`` and 23 on
+``clk_det``. Every chain holds at most 1,000 flops. The lengths of the
+top's own chains are not recorded with the runs.
+
+* For shift, ``scan_en`` and ``test_mode`` are high and every clock runs at
+  25 MHz (40 ns).
+* ``test_mode`` holds every clock gate open and hands each reset pin
+  straight to its flops, so the resets must stay high while the chains
+  shift.
+* Each chain begins with falling-edge flops. Driven after the falling edge
+  and sampled before the rising edge, a chain shows its input after as many
+  cycles as it has flops.
+* The SRAMs are not in any chain.
+* In functional use ``scan_en`` and ``test_mode`` must be tied low.
+
+Every chain of the final layout shifted a pattern through in simulation
+(own checks, final layout). The worst setup slack of the block is in mode
+``shift``, +0.561 ns at sign-off and +0.337 ns flat across both levels.
+
+Supply
+------
+
+The block has one supply domain, ``VDD`` and ``VSS`` at 1.2 V. The SRAMs'
+``VDD!`` and ``VDDARRAY!`` are joined to ``VDD`` and their ``VSS!`` to
+``VSS`` inside the block.
+
+The supply pins are the block's TopMetal2 straps, 5.0 um wide at a 60 um
+pitch, which run east to west over the core from x = 7.68 um to 4362.24 um.
+The first ``VSS`` strap is centred at y = 27.56 um and the first ``VDD``
+strap 30 um above it, which gives 33 ``VSS`` and 32 ``VDD`` straps.
+TopMetal2 over the block belongs to the chip's power, and the chip's grid
+must join every strap. Below it the top's TopMetal1 stripes (3.2 um at
+50.4 um) feed the spine, and the partitions' TopMetal1 supply pins meet the
+straps through vias.
+
+The static drop budget is 30 mV on each rail, 15 mV for the top and
+15 mV for the partition (1.25% of the supply at each level), because the
+two drops add. The figures below start at the block's pins, so the chip's
+own drop up to the straps comes on top of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - fed at
+     - static drop
+     - run
+   * - top
+     - its TopMetal2 pins over their whole length
+     - 0.48 mV
+     - top sign-off
+   * - partition
+     - 520 ``VDD`` and 546 ``VSS`` points where the top's straps cross its stripes
+     - 0.38 mV
+     - partition sign-off, runs 2 and 3
+   * - block, the two added
+     -
+     - ``VDD`` 0.85 mV, ``VSS`` 0.76 mV
+     - own checks, final layout
+
+The block draws 105 mW on the bench workload at the typical corner (top
+sign-off).
+
+SRAM tie-offs
+-------------
+
+Every SRAM input is launched from a falling-edge register, because the
+macros need over a nanosecond of input hold at the slow corner (up to
+1.38 ns on the 512x64). The BIST ports are tied off, so the chip has no
+test access to the SRAMs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - use
+     - tied pins
+   * - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - four window banks in each partition, 16 in all
+     - ``A_DLY`` high. ``A_BM`` all ones, since every write stores a whole
+       word. ``A_BIST_EN``, ``A_BIST_CLK`` and every other ``A_BIST_*`` input
+       low.
+   * - ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+     - detector buffer, one
+     - Port A only writes: ``A_REN`` low, ``A_MEN`` and ``A_WEN`` driven
+       together, ``A_BM`` all ones, ``A_DOUT`` open. Port B only reads:
+       ``B_MEN`` and ``B_REN`` driven together, ``B_WEN``, ``B_DIN`` and
+       ``B_BM`` low. ``A_DLY`` and ``B_DLY`` high.
+       Every ``A_BIST_*`` and ``B_BIST_*`` input low.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of a level (``scan_correlator`` for the
+block) into ``build/handoff/LEVEL`` for the present kit and into
+``build/handoff/LEVEL_eco`` for the updated one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - contents
+   * - GDS
+     - the merged layout
+   * - LEF
+     - the abstract
+   * - Liberty
+     - timing at ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``
+   * - netlist
+     - the final gate netlist
+   * - SPEF
+     - the extraction at each of the three corners
+   * - SDC
+     - one for each mode, ``func`` and ``shift``
+
+Kit update and ECO
+------------------
+
+The updated kit bans every delay cell (``sg13g2_dlygate4sd1_1``,
+``sd2_1`` and ``sd3_1``) and every drive-1 buffer and inverter
+(``sg13g2_buf_1``, ``sg13g2_inv_1``). It also raises the wire capacitance
+by 10% on every routing layer and leaves the resistance unchanged. The
+update is applied by a script at build time, so the ECO builds from the
+same kit installation as the original. The ECO keeps the outline, the
+macros and the pins, and only the routed database is redone.
+
+Synthesis and the clock-tree and routing stages already keep the banned
+cells out. The partition's placement still inserts drive-1 buffers and
+inverters (the layout flow notes, section Open points), which the ECO swaps
+one for one. Beyond such swaps the ECO may change at most 5% of the cells.
+The original was closed with about 0.3 ns of setup slack for the added
+capacitance, and with few hold-fix cells because a swapped delay cell loses
+most of its delay (the design plan, section Timing budgets).
+
+The ECO runs have not finished. The original figures repeat those above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - original
+     - ECO
+   * - setup slack, slow corner, both modes
+     - +0.561 ns top, +0.829 ns partition
+     - to be measured
+   * - hold slack, fast corner
+     - +0.090 ns top, +0.065 ns partition
+     - to be measured
+   * - hold-fix cells, share of cell area
+     - 0.73% top, 0.34% partition
+     - to be measured
+   * - static IR drop
+     - 0.48 mV top, 0.38 mV partition, 0.85 mV added
+     - to be measured
+   * - ``clk_core`` insertion, flat
+     - 3.830 ns
+     - to be measured
+   * - skew over ``clk_core`` and ``clk_cfg``, flat
+     - 0.364 ns
+     - to be measured
