@@ -71,7 +71,7 @@ procedure below computes both, and it is what is verified.
 Constants
 ~~~~~~~~~
 
-``N_C`` is ``CORDIC_ITERATIONS`` (12 to 16, 14 as built). Angles are held in
+``N_C`` is ``CORDIC_ITERATIONS`` (12 to 16, 16 as built). Angles are held in
 units of 2^-10 row, 21 bits wide, so that they wrap once a turn.
 
 .. list-table::
@@ -729,7 +729,7 @@ Latency and throughput
 
 A cell that meets no stall (``state_ready`` high from the cell's entry to
 its exit) leaves at most ``N_C + 9`` cycles after it is taken, that
-is 23 at 14 iterations, measured from the cycle in which ``cell_valid`` and
+is 23 at 14 iterations and 25 at the 16 built, measured from the cycle in which ``cell_valid`` and
 ``cell_ready`` are high to the first cycle in which its ``state_valid`` is
 high. The partition takes one cell a cycle while its window is filled ahead
 and ``state_ready`` stays high.
