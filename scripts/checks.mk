@@ -88,3 +88,46 @@ own-checks: $(foreach level,$(CHECK_LEVELS),check-scan-$(level) check-reset-$(le
   check-ir check-flat-timing check-flat-clock check-power-sources
 
 .PHONY: check-ir check-flat-timing check-flat-clock power-sources check-power-sources own-checks
+
+# UPDATED KIT
+# The kit views with the late update, written anew when the script or the kit's files change.
+KIT_UPDATE ?= build/kit_update
+KIT_INPUTS = scripts/kit_update.py $(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_*.lib) \
+  $(KIT_LEF) $(addprefix $(FLOW_HOME)/platforms/ihp-sg13g2/,lef/sg13g2_tech.lef rcx_patterns.rules setRC.tcl)
+
+build/kit_work/kit_update.sha256: FORCE
+	$(call stamp,$(KIT_INPUTS),$(KIT_UPDATE))
+
+$(KIT_UPDATE)/summary.txt: build/kit_work/kit_update.sha256
+	$(PYTHON) scripts/kit_update.py --out $(KIT_UPDATE) --openroad '$(OPENROAD)'
+
+kit-update: $(KIT_UPDATE)/summary.txt
+
+# ECO CHECKS
+# The ECO's final layout of a level against the signed-off one.
+START_DEF_segment_correlator ?= build/segment_correlator/final/final.def
+START_DEF_scan_correlator ?= build/scan_correlator/final/final.def
+ECO_DEF_segment_correlator ?= build/segment_correlator_eco/final/final.def
+ECO_DEF_scan_correlator ?= build/scan_correlator_eco/final/final.def
+ECO_LEFS_segment_correlator ?= $(HOLD_LEFS_segment_correlator)
+ECO_LEFS_scan_correlator ?= $(HOLD_LEFS_scan_correlator)
+ECO_LIMIT_PCT ?= 5
+
+check-eco-banned-%: $(KIT_UPDATE)/summary.txt
+	$(call check_level,$*)
+	$(PYTHON) scripts/eco_check.py banned --def $(ECO_DEF_$*) --banned $(KIT_UPDATE)/banned.txt
+
+check-eco-changes-%: $(KIT_UPDATE)/summary.txt
+	$(call check_level,$*)
+	$(PYTHON) scripts/eco_check.py changes --start $(START_DEF_$*) --final $(ECO_DEF_$*) \
+	  --swaps $(KIT_UPDATE)/swaps.txt --lef $(ECO_LEFS_$*) --limit-pct $(ECO_LIMIT_PCT)
+
+check-eco-macros-%:
+	$(call check_level,$*)
+	$(PYTHON) scripts/eco_check.py macros --start $(START_DEF_$*) --final $(ECO_DEF_$*) --lef $(ECO_LEFS_$*)
+
+# make -k eco-checks runs every ECO check even where one fails.
+eco-checks: $(foreach level,$(CHECK_LEVELS),check-eco-banned-$(level) check-eco-changes-$(level) \
+  check-eco-macros-$(level))
+
+.PHONY: kit-update eco-checks
