@@ -23,6 +23,11 @@ DELAY_RATIO = 2.0
 
 TOOL_TIME_LIMIT = 300
 
+# Sign-off takes the kit's one rule set for its corners with every capacitance times 1.12 at maximum RC and 0.88
+# at minimum (the *C_UNIT of its corner extractions), but takes a project's own rules as given. The update
+# therefore writes a set for each corner, each 10% above what sign-off reads for the kit.
+RC_CORNERS = {"rcx_patterns.rules": Decimal("1"), "rcx_max.rules": Decimal("1.12"), "rcx_min.rules": Decimal("0.88")}
+
 
 class KitError(Exception):
     pass
@@ -340,7 +345,7 @@ RULE_DIST = re.compile(r"^DIST\s+count\s+(\d+)\s+width\s+\S+\s*$")
 NUMBER = re.compile(r"[-+]?(\d+\.?\d*|\.\d+)([eE][-+]?\d+)?")
 
 
-def scale_rules(path, layer_names):
+def scale_rules(path, layer_names, factor=CAPACITANCE_FACTOR):
     """The rules text with both capacitance columns scaled, and per layer the rows scaled and kept."""
     lines = read_text(path).splitlines(keepends=True)
     layer_count = next((int(line.split()[1]) for line in lines if re.match(r"^LayerCount\s+\d+", line)), None)
@@ -371,7 +376,7 @@ def scale_rules(path, layer_names):
                 output.append(line)
             else:
                 rows[layer]["capacitance"] += 1
-                output.append(" ".join([fields[0], scaled(fields[1]), scaled(fields[2]), fields[3]]) + "\n")
+                output.append(" ".join([fields[0], scaled(fields[1], factor), scaled(fields[2], factor), fields[3]]) + "\n")
             continue
         match = RULE_TITLE.match(line)
         if match:
@@ -613,8 +618,9 @@ def write_views(arguments, folder):
 
     # Extraction rules
     layers = read_routing_layers(tech_lef)
-    rules_text, rule_rows = scale_rules(rules, ROUTING_LAYERS)
-    (folder / "rcx_patterns.rules").write_text(rules_text)
+    for name, spread in RC_CORNERS.items():
+        rules_text, rule_rows = scale_rules(rules, ROUTING_LAYERS, CAPACITANCE_FACTOR * spread)
+        (folder / name).write_text(rules_text)
 
     # Layer values of the estimates
     slow = liberty_dir / f"sg13g2_stdcell_{CORNERS[0]}.lib"
@@ -628,6 +634,8 @@ def write_views(arguments, folder):
                "SWAPS", *(f"{name} {swaps[name]}" for name in banned), "",
                f"EXTRACTION RULES (rcx_patterns.rules): coupling and fringe capacitance x{CAPACITANCE_FACTOR}, "
                "resistance x1",
+               *(f"  {name}: x{CAPACITANCE_FACTOR * spread} for sign-off's corner of x{spread}"
+                 for name, spread in RC_CORNERS.items()),
                f"{'layer':<10} {'number':>6} {'capacitance rows':>17} {'resistance rows':>16}"]
     for index, name in enumerate(ROUTING_LAYERS, 1):
         rows = rule_rows[index]
