@@ -152,3 +152,64 @@ ci-place: check-place-segment_correlator check-floorplan-segment_correlator
 
 .PHONY: FORCE ci-place
 FORCE:
+
+# KIT-UPDATE ECO
+# Each level's ECO starts from its frozen routed database and works on a copy of the kit that the kit-update script
+# writes at build time. The top takes the partition's ECO views and GDS.
+KIT_UPDATE ?= $(BUILD)/kit_update
+ECO_LEVELS := segment_correlator scan_correlator
+ECO_BLOCK_DIR := $(BUILD)/segment_correlator_eco/views
+ECO_BLOCK_LIBS = $(foreach view,slow typ fast,$(ECO_BLOCK_DIR)/segment_correlator_$(view).lib)
+
+# scripts/checks.mk writes the updated kit into $(KIT_UPDATE).
+
+eco_block_dir = $(if $(filter scan_correlator,$1),$(ECO_BLOCK_DIR),$(BUILD)/$1_eco/views)
+eco_env = FLOW_LEVEL=$1 FLOW_BUILD=$(BUILD)/$1_eco FLOW_START=$(BUILD)/$1/final/final.odb FLOW_SDC=$(SDC_$1) \
+  FLOW_BLOCK_DIR=$(call eco_block_dir,$1) FLOW_KIT_UPDATE=$(KIT_UPDATE) FLOW_HOOKS=$(PNR_HOOKS)
+inputs_eco = $(FLOW_LIB) flow/lib/kit_update.tcl flow/$1/setup.tcl flow/$1/eco.tcl $(SDC_$1) \
+  $(BUILD)/$1/final/final.odb $(KIT_UPDATE)/summary.txt $(call top_inputs,$1,$(ECO_BLOCK_LIBS))
+
+# $(call eco_rules,LEVEL)
+define eco_rules
+$(BUILD)/$1_eco/eco/inputs.sha: $(filter $(BUILD)/%,$(call inputs_eco,$1)) FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $(call inputs_eco,$1) | cut -d " " -f 1 | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(BUILD)/$1_eco/final/final.odb: $(BUILD)/$1_eco/eco/inputs.sha
+	$(call eco_env,$1) $(PNR) -exit -no_init -threads $(PNR_THREADS) -log $(BUILD)/$1_eco/eco/eco.log flow/$1/eco.tcl
+
+eco-$1: $(BUILD)/$1_eco/final/final.gds
+.PHONY: eco-$1
+endef
+
+$(foreach level,$(ECO_LEVELS),$(eval $(call eco_rules,$(level))))
+
+GDS_LEFS_segment_correlator_eco = $(GDS_LEFS_segment_correlator)
+GDS_CELLS_segment_correlator_eco = $(GDS_CELLS_segment_correlator)
+GDS_LEFS_scan_correlator_eco = $(GDS_LEFS) $(call sram_views,RM_IHPSG13_2P_512x32_c2_bm_bist,lef) \
+  $(ECO_BLOCK_DIR)/segment_correlator.lef
+GDS_CELLS_scan_correlator_eco = $(GDS_CELLS) $(call sram_views,RM_IHPSG13_2P_512x32_c2_bm_bist,gds) \
+  $(BUILD)/segment_correlator_eco/final/final.gds
+$(foreach level,$(ECO_LEVELS),$(eval $(call gds_rules,$(level)_eco)))
+
+# The partition's ECO views, each corner in a session of its own as for the frozen views.
+inputs_eco_views = $(FLOW_LIB) flow/lib/kit_update.tcl flow/segment_correlator/setup.tcl \
+  flow/segment_correlator/eco_views.tcl $(SDC_segment_correlator) $(BUILD)/segment_correlator_eco/final/final.odb \
+  $(KIT_UPDATE)/summary.txt
+
+$(ECO_BLOCK_DIR)/inputs.sha: $(filter $(BUILD)/%,$(inputs_eco_views)) FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(inputs_eco_views) | cut -d " " -f 1 | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_BLOCK_DIR)/segment_correlator.lef: $(ECO_BLOCK_DIR)/inputs.sha
+	for view in $(VIEW_CORNERS); do \
+	  FLOW_VIEW=$$view $(call eco_env,segment_correlator) $(PNR) -exit -no_init -threads $(PNR_THREADS) \
+	    -log $(@D)/views_$$view.log flow/segment_correlator/eco_views.tcl || exit 1; \
+	done
+
+$(ECO_BLOCK_LIBS): $(ECO_BLOCK_DIR)/segment_correlator.lef
+
+eco-views-segment_correlator: $(ECO_BLOCK_DIR)/segment_correlator.lef
+.PHONY: eco-views-segment_correlator
