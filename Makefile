@@ -6,6 +6,7 @@ SHELL := bash
 
 LEVELS = segment_correlator scan_correlator
 THREADS = 4
+SIGNOFF_JOBS = 8                        # checks that a whole sign-off run takes side by side
 
 all: $(addprefix synth-,$(LEVELS))
 
@@ -105,12 +106,17 @@ test: model-test $(addprefix function-,$(LEVELS)) ci-synth ci-place ci-equiv
 
 # SIGN-OFF
 # Every level from its sources to GDS, the partition first because the top's run needs the partition's verdict on
-# the same GDS, then the project's own checks. Every step runs, and the target fails if any of them failed.
+# the same GDS, then the kit-update ECO of both levels on their routed databases, then the project's own checks on
+# both layouts. Every step runs, and the target fails if any of them failed.
 signoff: final-segment_correlator views-segment_correlator final-scan_correlator
 	status=0; \
-	signoff run signoff/segment_correlator.toml -j $(THREADS) || status=1; \
-	signoff run signoff/scan_correlator.toml -j $(THREADS) || status=1; \
+	signoff run signoff/segment_correlator.toml -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/scan_correlator.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) eco-segment_correlator eco-views-segment_correlator eco-scan_correlator || status=1; \
+	signoff run signoff/segment_correlator_eco.toml -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/scan_correlator_eco.toml -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) -k own-checks || status=1; \
+	$(MAKE) -k eco-own-checks || status=1; \
 	exit $$status
 
 clean-synth:

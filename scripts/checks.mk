@@ -47,9 +47,12 @@ check-hold-%:
 	$(PYTHON) scripts/hold_share.py --level $* --def $(HOLD_DEF_$*) --lef $(HOLD_LEFS_$*)
 
 # STATIC DROP OF THE BLOCK
+IR_TOP ?= scan_correlator
+IR_PARTITION ?= segment_correlator
+
 check-ir:
-	$(PYTHON) scripts/ir_sum.py --top $(SIGNOFF_OUT)/scan_correlator/report.json \
-	  --partition $(SIGNOFF_OUT)/segment_correlator/report.json
+	$(PYTHON) scripts/ir_sum.py --top $(SIGNOFF_OUT)/$(IR_TOP)/report.json \
+	  --partition $(SIGNOFF_OUT)/$(IR_PARTITION)/report.json
 
 # FLAT TIMING AND CLOCK TREE
 # Both levels' final netlists and extractions as sign-off wrote them. FLAT_PARASITICS_LEVEL=none times a level
@@ -131,3 +134,26 @@ eco-checks: $(foreach level,$(CHECK_LEVELS),check-eco-banned-$(level) check-eco-
   check-eco-macros-$(level))
 
 .PHONY: kit-update eco-checks
+
+# OWN CHECKS ON THE ECO LAYOUTS
+# The hold-fix share, the summed drop and flat timing again, on the ECO's layouts and sign-off runs, each in a
+# folder of its own.
+eco_layouts = HOLD_DEF_segment_correlator=$(ECO_DEF_segment_correlator) \
+  HOLD_DEF_scan_correlator=$(ECO_DEF_scan_correlator) \
+  HOLD_LEFS_scan_correlator='$(KIT_LEF) $(call SRAM_LEF,RM_IHPSG13_2P_512x32_c2_bm_bist) \
+    build/segment_correlator_eco/views/segment_correlator.lef' \
+  IR_TOP=scan_correlator_eco IR_PARTITION=segment_correlator_eco \
+  FLAT_NETLIST_segment_correlator=$(SIGNOFF_OUT)/segment_correlator_eco/layout/final.v \
+  FLAT_NETLIST_scan_correlator=$(SIGNOFF_OUT)/scan_correlator_eco/layout/final.v \
+  FLAT_PARASITICS_segment_correlator=$(SIGNOFF_OUT)/segment_correlator_eco/parasitics \
+  FLAT_PARASITICS_scan_correlator=$(SIGNOFF_OUT)/scan_correlator_eco/parasitics \
+  CHECKS_BUILD=$(CHECKS_BUILD)/eco
+
+eco-own-checks:
+	status=0; \
+	$(MAKE) -k eco-checks || status=1; \
+	$(MAKE) -k check-hold-segment_correlator check-hold-scan_correlator check-ir check-flat-timing \
+	  check-flat-clock $(eco_layouts) || status=1; \
+	exit $$status
+
+.PHONY: eco-own-checks
