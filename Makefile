@@ -12,6 +12,7 @@ all: $(addprefix synth-,$(LEVELS))
 
 include tools/tools.mk
 -include flow/flow.mk
+include flow/handoff.mk
 include scripts/checks.mk
 
 # RTL
