@@ -13,7 +13,7 @@ set rules_file $platform_dir/rcx_patterns.rules
 set rc_file $platform_dir/setRC.tcl
 if {[info exists ::env(FLOW_KIT_DIR)] && $::env(FLOW_KIT_DIR) ne ""} {
   set cell_lib_dir $::env(FLOW_KIT_DIR)/lib
-  set rules_file $::env(FLOW_KIT_DIR)/rcx_patterns.rules
+  set rules_file $::env(FLOW_KIT_DIR)/[dict get {slow rcx_max typ rcx_patterns fast rcx_min sdc rcx_patterns} $view].rules
   set rc_file $::env(FLOW_KIT_DIR)/setRC.tcl
 }
 
@@ -48,8 +48,8 @@ if {$view ne "sdc"} {
   read_db $build_dir/final/final.odb
 
   # PARASITICS
-  # The kit has one set of extraction rules for every corner, so the three SPEF files differ only where the rules do,
-  # and in how the extractor reduces a few resistor networks. Every net keeps its total capacitance.
+  # The kit has one set of extraction rules for every corner, so the original's three SPEF files differ only in how
+  # the extractor reduces a few resistor networks. The updated kit has a set for each corner.
   extract_parasitics -ext_model_file $rules_file
   write_spef $folder/${level}_$view.spef
   read_spef $folder/${level}_$view.spef

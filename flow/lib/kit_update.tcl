@@ -3,7 +3,7 @@
 # scripts/kit_update.py writes at build time: the cells' Liberty with the banned cells marked dont_use, the
 # extraction rules and the flow's layer values with 10% more wire capacitance, and the banned set with its swaps.
 set kit_update_dir $::env(FLOW_KIT_UPDATE)
-foreach file {banned.tcl rcx_patterns.rules setRC.tcl} {
+foreach file {banned.tcl rcx_patterns.rules rcx_max.rules rcx_min.rules setRC.tcl} {
   if {![file exists $kit_update_dir/$file]} {
     error "KIT: $kit_update_dir/$file is missing"
   }
@@ -39,8 +39,18 @@ proc read_constraints {} {
   set_routing_layers -signal $::min_routing_layer-$::max_routing_layer
 }
 
-proc extract_for_timing {spef} {
-  extract_parasitics -ext_model_file $::kit_update_dir/rcx_patterns.rules
+# The flow's own timing takes the nominal rules at both corners, as before the update. A view of one corner takes
+# that corner's rules, as sign-off does.
+proc corner_rules {corner} {
+  set name [dict get [list $::slow_corner rcx_max $::typical_corner rcx_patterns $::fast_corner rcx_min] $corner]
+  return $::kit_update_dir/$name.rules
+}
+
+proc extract_for_timing {spef {rules ""}} {
+  if {$rules eq ""} {
+    set rules $::kit_update_dir/rcx_patterns.rules
+  }
+  extract_parasitics -ext_model_file $rules
   write_spef $spef
   read_spef $spef
 }
@@ -135,5 +145,33 @@ proc place_changed_cells {snapshot} {
   detailed_placement
   foreach inst $locked {
     $inst setPlacementStatus PLACED
+  }
+}
+
+# DANGLING BUFFERS
+# Repair can leave a buffer or inverter whose output drives nothing. Such cells are removed, and so is a driver
+# that they leave without a load. Returns their names.
+proc remove_dangling_buffers {} {
+  set removed {}
+  while 1 {
+    set dangling {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      set cell [get_property [get_cells [$inst getName]] liberty_cell]
+      if {$cell eq "" || !([get_property $cell is_buffer] || [get_property $cell is_inverter])} continue
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ([llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0)} {
+          lappend dangling $inst
+        }
+      }
+    }
+    if {![llength $dangling]} {
+      return $removed
+    }
+    foreach inst $dangling {
+      lappend removed [$inst getName]
+      odb::dbInst_destroy $inst
+    }
   }
 }

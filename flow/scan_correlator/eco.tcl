@@ -28,6 +28,8 @@ global_route -start_incremental
 # BANNED CELLS
 set swapped [swap_banned_cells]
 puts "ECO: [llength $swapped] banned instances swapped"
+set dangling [remove_dangling_buffers]
+puts "ECO: [llength $dangling] buffers without a load removed: $dangling"
 
 # REPAIR
 # The layout is timed on its own extraction here, so hold needs less margin than at the clock tree, and every
@@ -79,6 +81,7 @@ write_def $folder/final.def
 write_verilog $folder/final.v
 set channel [open $build_dir/eco/changes.txt w]
 puts $channel "swapped [llength $swapped]"
+puts $channel "dangling_removed [llength $dangling]"
 puts $channel "banned_left [llength [banned_instances]]"
 puts $channel "cells_changed [llength $changed_cells]"
 puts $channel "nets_routed [llength $changed]"

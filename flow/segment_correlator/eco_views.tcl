@@ -26,7 +26,7 @@ read_constraints
 set_propagated_clock [all_clocks]
 
 # TIMING VIEW
-extract_for_timing $folder/$view.spef
+extract_for_timing $folder/$view.spef [corner_rules $corner]
 write_timing_model -library_name ${level}_$view $folder/${level}_$view.lib
 report_to $folder/summary_$view.rpt report_worst_slack -max -digits 3
 report_to $folder/summary_$view.rpt -append report_worst_slack -min -digits 3
