@@ -12,6 +12,7 @@ module segment_correlator_tb;
   localparam int STALL_CYCLES = 6000;
   localparam int PRINT_LIMIT = 30;
   localparam int RESTART = 3;                  // a row whose window is filled anew
+  localparam int FILL_ROW_CYCLES = 100;        // a fill row offered without gaps, at unit-slope mapping
 
   typedef struct {
     int number;
@@ -143,6 +144,8 @@ module segment_correlator_tb;
   bit reset_seen = 1'b0;
   bit in_reset = 1'b0;
   int reset_cycles = 0;
+  int core_resets = 0;
+  bit reset_between_edges = 1'b0;
   bit traffic_done = 1'b0;
   string phase = "reset";
   int errors = 0;
@@ -167,6 +170,9 @@ module segment_correlator_tb;
   int fill_pause = 0;
   int ready_pause = 0;
   longint fill_words = 0;
+  longint fill_offered = -1;
+  int fill_row_cycles_max = 0;
+  event fill_row_taken;
 
   // ROW GENERATOR STATE
   int motion_tx = 0;
@@ -465,12 +471,21 @@ module segment_correlator_tb;
     fill_number = 0;
     fill_position = 0;
     fill_active = 1'b0;
+    fill_offered = -1;
     fill_pause = 0;
     ready_pause = 0;
     scan_rows = 0;
     traffic_done = 1'b0;
     for (int slot = 0; slot < WINDOW_SLOTS; slot++)
       slot_fill[slot] = -1;
+  endfunction
+
+  function automatic void resume_traffic();
+    last_progress = cycle;
+    plan_ahead();
+    drive_fill(1'b1);
+    drive_cell(1'b1);
+    drive_ready();
   endfunction
 
   function automatic void reset_cycle();
@@ -489,11 +504,7 @@ module segment_correlator_tb;
     if (reset_cycles >= reset_hold) begin
       rst_core_n <= 1'b1;
       in_reset = 1'b0;
-      last_progress = cycle;
-      plan_ahead();
-      drive_fill(1'b1);
-      drive_cell(1'b1);
-      drive_ready();
+      resume_traffic();
     end else begin
       cell_valid <= 1'(next_random());
       cell_first <= 1'(next_random());
@@ -573,8 +584,25 @@ module segment_correlator_tb;
     end
   endfunction
 
+  // The workload keeps state_ready high, offers fill in every cycle and translates by under half
+  // a cell, so its mapping has unit slope. A bank holding one of a cell's rows then gets a new
+  // word once in four cells, and a cell whose word is already captured reads nothing, which
+  // leaves the filled bank free three cycles in four. A row's 68 words take 91 cycles at that
+  // rate, and ten more allow for words still buffered from the row before.
+  function automatic void check_fill_row();
+    int row_cycles;
+    row_cycles = int'(cycle - fill_offered + 1);
+    if (row_cycles > fill_row_cycles_max)
+      fill_row_cycles_max = row_cycles;
+    if (test_name == "workload" && row_cycles > FILL_ROW_CYCLES)
+      fail($sformatf("fill row %0d took %0d cycles from its first offer, more than %0d", fill_number,
+                     row_cycles, FILL_ROW_CYCLES));
+  endfunction
+
   function automatic void observe_fill();
     int slot;
+    if (fill_valid && fill_position == 0 && fill_offered < 0)
+      fill_offered = cycle;
     if (!(fill_valid && fill_ready === 1'b1))
       return;
     last_progress = cycle;
@@ -584,10 +612,13 @@ module segment_correlator_tb;
     if (fill_position == 0)
       slot_fill[slot] = -1;
     if (fill_position == WINDOW_WORDS - 1) begin
+      check_fill_row();
       slot_fill[slot] = fill_number;
       fill_number++;
       fill_position = 0;
       fill_active = 1'b0;
+      fill_offered = -1;
+      -> fill_row_taken;
     end else begin
       fill_position++;
     end
@@ -724,18 +755,25 @@ module segment_correlator_tb;
                        fill_number, pending.size())});
   endfunction
 
+  // A reset that came and went between two edges is seen only here, at the edge after it.
   always @(posedge clk_core) begin
     cycle++;
-    if (rst_core_n !== 1'b1)
+    if (rst_core_n !== 1'b1) begin
       reset_cycle();
-    else if (reset_seen)
+    end else if (reset_between_edges) begin
+      reset_between_edges = 1'b0;
+      clear_traffic();
+      resume_traffic();
+    end else if (reset_seen) begin
       run_cycle();
+    end
   end
 
   // HANDSHAKE RULES
+  // A reset between two edges is missed by disable iff, which samples at the edges.
   state_held: assert property (@(posedge clk_core) disable iff (!rst_core_n || !reset_seen)
-      state_valid && !state_ready |=> state_valid
-        && $stable({state_data, state_detect, state_missed, state_last}))
+      state_valid && !state_ready |=> (state_valid
+        && $stable({state_data, state_detect, state_missed, state_last})) || $changed(core_resets))
     else $error("state_valid or its payload changed before the transfer");
 
   // TEST SEQUENCE
@@ -746,9 +784,26 @@ module segment_correlator_tb;
     #(period_ns * 0.3);
     reset_hold = hold;
     rst_core_n = 1'b0;
+    core_resets++;
     do
       @(posedge clk_core);
     while (rst_core_n !== 1'b1);
+  endtask
+
+  // The reset is asserted and released within one clock cycle, so that no clock edge acts while
+  // it is asserted.
+  task automatic pulse_reset_between_edges();
+    #(period_ns * 0.3);
+    rst_core_n = 1'b0;
+    core_resets++;
+    #(period_ns * 0.2);
+    if (cell_ready !== 1'b0 || fill_ready !== 1'b0 || state_valid !== 1'b0 || state_last !== 1'b0)
+      fail({"port active during a reset between clock edges: ",
+            $sformatf("cell_ready %b fill_ready %b state_valid %b state_last %b", cell_ready, fill_ready,
+                      state_valid, state_last)});
+    #(period_ns * 0.2);
+    rst_core_n = 1'b1;
+    reset_between_edges = 1'b1;
   endtask
 
   task automatic wait_cycles(input int count);
@@ -870,6 +925,17 @@ module segment_correlator_tb;
         @(posedge clk_core);
       while (!(state_valid === 1'b1 && state_last === 1'b1));
       pulse_reset(3);
+
+      // Resets between clock edges with cells in flight, one to four cycles after the last word of
+      // a fill row was taken, while that word can still wait for its bank
+      for (int delay = 1; delay <= 4; delay++) begin
+        phase = $sformatf("reset between clock edges, %0d cycles after a fill row", delay);
+        do
+          @(fill_row_taken);
+        while (!(rows_started >= 1 && pending.size() > 0));
+        wait_cycles(delay);
+        pulse_reset_between_edges();
+      end
     end
 
     phase = "traffic";
@@ -887,8 +953,8 @@ module segment_correlator_tb;
         fail($sformatf("latency %0d cycles above %0d", latency_max, CORDIC_ITERATIONS + 9));
     end
     report_coverage();
-    $display("SUMMARY rows %0d cells %0d fill words %0d errors %0d", rows_total, cells_checked,
-             fill_words, errors);
+    $display("SUMMARY rows %0d cells %0d fill words %0d longest fill row %0d cycles errors %0d", rows_total,
+             cells_checked, fill_words, fill_row_cycles_max, errors);
     if (errors == 0)
       $display("BENCH PASS");
     else
