@@ -688,7 +688,9 @@ partition. All are synchronous to ``clk_core``.
 The row descriptor and the ``param_*`` inputs are sampled with the accepted
 first cell of each row and apply to that row's 256 cells alone. While
 ``rst_core_n`` is asserted, ``cell_ready``, ``fill_ready``,
-``state_valid`` and ``state_last`` are low. A row has
+``state_valid`` and ``state_last`` are low. The reset acts asynchronously,
+so a pulse that is asserted and released between two clock edges resets the
+partition as a longer one does. A row has
 exactly 256 cells, and the next row's first cell follows its last. Results
 leave in cell order, one for each cell.
 
@@ -733,3 +735,10 @@ is 23 at 14 iterations and 25 at the 16 built, measured from the cycle in which 
 ``cell_ready`` are high to the first cycle in which its ``state_valid`` is
 high. The partition takes one cell a cycle while its window is filled ahead
 and ``state_ready`` stays high.
+
+A cell whose window word is already captured reads no bank, so where the
+mapping moves by at most one window word a cell the bank that a fill row
+goes to is free in at least three cycles of four. Under that condition, and
+with ``state_ready`` high, a fill row whose words are offered in every cycle
+is taken within 100 cycles of its first offer (68 words in 91 cycles, and
+room for words still buffered from the row before).
