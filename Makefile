@@ -107,8 +107,8 @@ test: model-test $(addprefix function-,$(LEVELS)) ci-synth ci-place ci-equiv
 
 # SIGN-OFF
 # Every level from its sources to GDS, the partition first because the top's run needs the partition's verdict on
-# the same GDS, then the kit-update ECO of both levels on their routed databases, then the project's own checks on
-# both layouts. Every step runs, and the target fails if any of them failed.
+# the same GDS, then the kit-update ECO of both levels on their routed databases, the project's own checks on
+# both layouts, and the hand-off views. Every step runs, and the target fails if any of them failed.
 signoff: final-segment_correlator views-segment_correlator final-scan_correlator
 	status=0; \
 	signoff run signoff/segment_correlator.toml -j $(SIGNOFF_JOBS) || status=1; \
@@ -118,6 +118,7 @@ signoff: final-segment_correlator views-segment_correlator final-scan_correlator
 	signoff run signoff/scan_correlator_eco.toml -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	$(MAKE) -k eco-own-checks || status=1; \
+	$(MAKE) handoff || status=1; \
 	exit $$status
 
 clean-synth:
