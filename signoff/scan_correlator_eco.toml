@@ -76,8 +76,9 @@ to = ["u_segment_*.scan_in"]
 reason = "the partitions' chains capture scan_in only while scan_en is high in shift mode, and functional timing cuts it by a false path"
 
 # DECKS
-# The top holds over 10,000 cells, so its DRC runs the kit's main rules as a release does. The extra rules ran
-# single-threaded for over an hour in the whole run; run alone on the final layout they ended in about 50 minutes and passed.
+# The top holds over 10,000 cells, so its DRC runs the kit's main rules as a release does. The kit's full rule set,
+# extra rules included, runs on the top's GDS by itself, outside this configuration, as the run record on the top's
+# decks gives.
 [decks]
 extra_rules = false
 
