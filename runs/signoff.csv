@@ -13,6 +13,22 @@ scan_correlator,setup_slack_ns,0.560842
 scan_correlator,synth_cells,17045
 scan_correlator,timed_endpoints,17559
 scan_correlator,wire_length_um,2.31339e+06
+scan_correlator_eco,bench_throughput,1
+scan_correlator_eco,cell_area_um2,413144
+scan_correlator_eco,core_area_um2,8.5264e+06
+scan_correlator_eco,die_area_um2,8.62255e+06
+scan_correlator_eco,eco_added_removed_pct,1.89053
+scan_correlator_eco,eco_nets_rerouted,804
+scan_correlator_eco,excepted_endpoints,1618
+scan_correlator_eco,exceptions,9
+scan_correlator_eco,hold_slack_ns,0.066928
+scan_correlator_eco,max_delays_ns,8
+scan_correlator_eco,period_ns,8.695
+scan_correlator_eco,power_mw,107.912
+scan_correlator_eco,setup_slack_ns,0.23799
+scan_correlator_eco,synth_cells,17045
+scan_correlator_eco,timed_endpoints,17559
+scan_correlator_eco,wire_length_um,2.31862e+06
 segment_correlator,bench_cordic_iterations,16
 segment_correlator,bench_latency_cycles,24
 segment_correlator,bench_throughput,1
@@ -29,3 +45,21 @@ segment_correlator,setup_slack_ns,0.829381
 segment_correlator,synth_cells,11112
 segment_correlator,timed_endpoints,12122
 segment_correlator,wire_length_um,1.06064e+06
+segment_correlator_eco,bench_cordic_iterations,16
+segment_correlator_eco,bench_latency_cycles,24
+segment_correlator_eco,bench_throughput,1
+segment_correlator_eco,cell_area_um2,298710
+segment_correlator_eco,core_area_um2,1.58567e+06
+segment_correlator_eco,die_area_um2,1.62514e+06
+segment_correlator_eco,eco_added_removed_pct,0.265939
+segment_correlator_eco,eco_nets_rerouted,2924
+segment_correlator_eco,excepted_endpoints,4
+segment_correlator_eco,exceptions,3
+segment_correlator_eco,hold_slack_ns,0.05676
+segment_correlator_eco,latency_beyond_cordic_cycles,8
+segment_correlator_eco,period_ns,8.695
+segment_correlator_eco,power_mw,19.8397
+segment_correlator_eco,setup_slack_ns,0.785426
+segment_correlator_eco,synth_cells,11112
+segment_correlator_eco,timed_endpoints,12122
+segment_correlator_eco,wire_length_um,1.066e+06
