@@ -10,12 +10,12 @@ and sends detections to the scan converter. The outline is 4369.92 by
 along the south side, and a spine along the north side holds the detector
 buffer and the logic shared by the partitions.
 
-Both levels pass sign-off in modes ``func`` and ``shift``, and our own checks
-on the two levels together pass too. Each figure below names the run that
-made it. Partition figures come from the record "Partition through routing
-and first sign-off", top figures from "Top level through routing and its
-first sign-off runs", in both cases from the final layout unless a row says
-otherwise. The kit update still needs an ECO, which is covered at the end.
+Both levels pass sign-off in modes ``func`` and ``shift``, before and after
+the ECO for the kit's late update, and our own checks on the two levels
+together pass too. Every figure below comes from the release run (the run
+record *Release 1.0*), whose figures for the original layouts equal those of
+the earlier records, unless a row names another run. The ECO is covered at
+the end.
 
 Outline and pins
 ----------------
@@ -83,23 +83,23 @@ together with its port registers.
    * - ``clk_core`` insertion, pin to the latest flop or SRAM, flat
      - 5.1 ns
      - 3.830 ns
-     - own checks, final layout
+     - own checks
    * - spread of all ``clk_core`` and ``clk_cfg`` sinks, flat
      - 0.8 ns
      - 0.364 ns
-     - own checks, final layout
+     - own checks
    * - clock latency and skew at the top's own registers
      -
      - 3.579 ns, 0.127 ns
      - top sign-off
    * - sink latencies, flat (14,403 ``clk_core`` and 217 ``clk_cfg`` sinks)
      -
-     - 3.407 to 3.773 ns, 3.759 to 3.807 ns
-     - flat clock check on the first routed top, before the hold-repair change
+     - 3.466 to 3.830 ns, 3.766 to 3.812 ns
+     - own checks
    * - clock tree inside a partition, from its ``clk_core`` pin
      -
      - 1.684 ns, skew 0.191 ns
-     - partition sign-off, runs 2 and 3
+     - partition sign-off
    * - clock slew at the registers, typical corner
      - 150 ps
      - 60 ps top, 70 ps partition
@@ -250,7 +250,7 @@ Scan and test
 The block has 24 chains on ``scan_in[23:0]`` and ``scan_out[23:0]``. Chains
 0 to 15 pass through the partitions, chain ``4p + j`` being chain ``j`` of
 partition ``p``, and each holds the 701 or 702 flops of that partition
-chain (partition sign-off, runs 2 and 3). Chains 16 to 23 are the top's
+chain (partition sign-off). Chains 16 to 23 are the top's
 own, with chain 16 on ``clk_cfg``, 17 to 22 on ``clk_core`` and 23 on
 ``clk_det``. Every chain holds at most 1,000 flops. The lengths of the
 top's own chains are not recorded with the runs.
@@ -266,9 +266,11 @@ top's own chains are not recorded with the runs.
 * The SRAMs are not in any chain.
 * In functional use ``scan_en`` and ``test_mode`` must be tied low.
 
-Every chain of the final layout shifted a pattern through in simulation
-(own checks, final layout). The worst setup slack of the block is in mode
-``shift``, +0.561 ns at sign-off and +0.337 ns flat across both levels.
+Every chain shifted a pattern through in simulation, on the placed
+netlists in the own checks and on the final netlists of the original and
+the ECO layouts. The worst setup slack of the block is in mode ``shift``,
++0.561 ns at sign-off and +0.337 ns flat across both levels (+0.238 ns and
++0.170 ns after the ECO).
 
 Supply
 ------
@@ -305,11 +307,11 @@ own drop up to the straps comes on top of them.
    * - partition
      - 520 ``VDD`` and 546 ``VSS`` points where the top's straps cross its stripes
      - 0.38 mV
-     - partition sign-off, runs 2 and 3
+     - partition sign-off
    * - block, the two added
      -
      - ``VDD`` 0.85 mV, ``VSS`` 0.76 mV
-     - own checks, final layout
+     - own checks
 
 The block draws 105 mW on the bench workload at the typical corner (top
 sign-off).
@@ -372,20 +374,22 @@ Kit update and ECO
 The updated kit bans every delay cell (``sg13g2_dlygate4sd1_1``,
 ``sd2_1`` and ``sd3_1``) and every drive-1 buffer and inverter
 (``sg13g2_buf_1``, ``sg13g2_inv_1``). It also raises the wire capacitance
-by 10% on every routing layer and leaves the resistance unchanged. The
-update is applied by a script at build time, so the ECO builds from the
-same kit installation as the original. The ECO keeps the outline, the
-macros and the pins, and only the routed database is redone.
+by 10% on every routing layer and leaves the resistance unchanged. A script
+applies the update to the installed kit at build time, so the ECO builds
+from the same kit installation as the original. The ECO started from the
+routed databases and kept the outline, the macros, the pins and their
+order, and the logic.
 
-Synthesis and the clock-tree and routing stages already keep the banned
-cells out. The partition's placement still inserts drive-1 buffers and
-inverters (the layout flow notes, section Open points), which the ECO swaps
-one for one. Beyond such swaps the ECO may change at most 5% of the cells.
-The original was closed with about 0.3 ns of setup slack for the added
-capacitance, and with few hold-fix cells because a swapped delay cell loses
-most of its delay (the design plan, section Timing budgets).
-
-The ECO runs have not finished. The original figures repeat those above.
+* In each partition 1,886 drive-1 buffers and inverters, which its placement
+  had inserted, were swapped one for one for drive-2 cells, and 39 hold
+  buffers were added (0.27% of its cells beyond the swaps).
+* In the top one buffer without a load was removed, five cells were resized
+  and 429 hold buffers were added (1.95%). They keep hold at the inputs on
+  ``clk_core`` with the early offset that flat timing needs.
+* The chip sees the same pins, the same clocks and the same port budgets.
+  The ECO's views in ``build/handoff/scan_correlator_eco`` are timed and
+  extracted with the updated kit, with the slow and fast corners' rules
+  each 10% above the kit's.
 
 .. list-table::
    :header-rows: 1
@@ -393,21 +397,32 @@ The ECO runs have not finished. The original figures repeat those above.
    * - figure
      - original
      - ECO
-   * - setup slack, slow corner, both modes
-     - +0.561 ns top, +0.829 ns partition
-     - to be measured
+   * - setup slack, slow corner, ``func`` / ``shift``
+     - +0.941 / +0.561 ns top, +0.829 / +1.842 ns partition
+     - +0.895 / +0.238 ns top, +0.785 / +1.945 ns partition
    * - hold slack, fast corner
      - +0.090 ns top, +0.065 ns partition
-     - to be measured
+     - +0.067 ns top, +0.057 ns partition
+   * - flat timing, worst setup and hold
+     - +0.337 ns, +0.041 ns
+     - +0.170 ns, +0.065 ns
    * - hold-fix cells, share of cell area
      - 0.73% top, 0.34% partition
-     - to be measured
+     - 1.69% top, 0.46% partition
    * - static IR drop
      - 0.48 mV top, 0.38 mV partition, 0.85 mV added
-     - to be measured
+     - 0.49 mV top, 0.41 mV partition, 0.90 mV added
    * - ``clk_core`` insertion, flat
      - 3.830 ns
-     - to be measured
+     - 4.035 ns
    * - skew over ``clk_core`` and ``clk_cfg``, flat
      - 0.364 ns
-     - to be measured
+     - 0.391 ns
+   * - power on the bench workload
+     - 105.4 mW
+     - 107.9 mW
+
+The worst setup path after the ECO is the shift-mode bound on the reset
+tree from ``rst_core_n``, which crosses the spine and lost 0.32 ns to the
+heavier wires. The block's own ``clk_core`` insertion grew by 0.2 ns, which
+the chip's tree should allow for when it moves to the updated kit.
