@@ -1,5 +1,5 @@
-One ``make signoff`` from a clean checkout
-==========================================
+One make signoff from a clean checkout
+=====================================
 
 Commit ae38460, the first with the frozen outline among the limits, was
 cloned into a new folder, ``build/`` was linked to a new, empty folder, and
@@ -114,4 +114,5 @@ Nothing failed, and nothing was re-recorded. The check of the generated
 supply feed list and the partition bench's later tests were added after
 this commit, so this run does not cover them. The top's DRC ran the kit's
 main rules, as its configuration sets; the extra rules and the stricter
-antenna deck were run on the same GDS by themselves (``runs/007-top-decks.rst``).
+antenna deck were run on the same GDS by themselves (the record *The top's
+GDS under the kit's full DRC rules*).

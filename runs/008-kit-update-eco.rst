@@ -7,7 +7,8 @@ the resistance unchanged. We absorbed it by an ECO on the routed databases
 of both levels, the partition first and then the top on the partition's ECO
 views, with the frozen RTL and flow untouched (no patch in ``eco/``). The
 figures below come from the ECO stages and the two whole ECO sign-off runs
-on the clean build of ``runs/006-clean-signoff.rst``, at commit 4b6ca84.
+on the clean build of the record *One make signoff from a clean checkout*,
+at commit 4b6ca84.
 
 The updated kit
 ---------------
@@ -104,7 +105,8 @@ session. Each level took under two minutes.
 Sign-off counts 1,037 moved cells in the partition: the swapped cells that
 legalization shifted, each one site wider than before. The top's hold
 buffers serve the 0.25 ns early arrival of the ``clk_core`` inputs that flat
-timing needs (``runs/005-top-signoff.rst``). Without them the inputs
+timing needs (the record *Top level through routing and its first sign-off
+runs*). Without them the inputs
 ``fill_*`` missed that bound by up to 0.071 ns, and flat hold after the ECO is
 +0.065 ns with them. With the delay cells banned, the 62 endpoints took
 about seven drive-2 buffers each.
@@ -112,7 +114,8 @@ about seven drive-2 buffers each.
 Before and after
 ----------------
 
-Original figures from ``runs/006-clean-signoff.rst``, ECO figures from the
+Original figures from the record *One make signoff from a clean checkout*,
+ECO figures from the
 whole runs of ``signoff/segment_correlator_eco.toml`` and
 ``signoff/scan_correlator_eco.toml`` (both SIGNOFF PASS, 30 and 31 checks)
 and from ``make eco-own-checks``.
@@ -212,5 +215,5 @@ goals (cells added or removed at most 5% of the placed cells)::
     SIGNOFF PASS scan_correlator_eco: 31 passed; not applicable: rebuilt, faults, record
 
 These two runs were made with ``--record`` and wrote the ECO rows of
-``runs/signoff.csv``. The release run (``runs/009-release.rst``) compares
+``runs/signoff.csv``. The release run (the record *Release 1.0*) compares
 against them.
