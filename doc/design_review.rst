@@ -102,8 +102,9 @@ First review
      - Bank inputs, and both ports of the two-port SRAM, launched from
        falling-edge registers in the wrappers.
      - hold-fix cells after routing: 112 in the partition (0.34% of cell
-       area) and 314 at the top (0.73%); the ECO's changed cells are not
-       counted yet
+       area) and 314 at the top (0.73%); after the kit-update ECO 151
+       (0.46%) and 743 (1.69%), with 0.27% and 1.95% of cells changed beyond
+       the swaps of banned cells (release run)
    * - R9
      - ``clk_cfg`` reaches its west-end registers in about 1.1 ns while
        ``clk_core`` is balanced to about 3.9 ns, so about 74 paths from the
