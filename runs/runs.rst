@@ -139,9 +139,110 @@ Runs
      - 0
      - 0
      - 8,622,551 die
+   * - ``006-clean-signoff``
+     - segment_correlator
+     - sign-off, clean checkout
+     - +0.829
+     - 0
+     - +0.065
+     - 0
+     - 0
+     - 1,625,136 die
+   * - ``006-clean-signoff``
+     - scan_correlator
+     - sign-off, clean checkout
+     - +0.561
+     - 0
+     - +0.090
+     - 0
+     - 0
+     - 8,622,551 die
+   * - ``007-top-decks``
+     - scan_correlator
+     - kit's full DRC and strict antenna deck on the GDS
+     - 
+     - 
+     - 
+     - 
+     - 0 with the extra rules; 4,096 off-grid markers inside the kit's SRAM
+     - 
+   * - ``008-kit-update-eco``
+     - segment_correlator
+     - ECO, extracted
+     - +0.812
+     - 0
+     - +0.065
+     - 7, rerouted
+     - 0
+     - 899,120
+   * - ``008-kit-update-eco``
+     - segment_correlator
+     - ECO sign-off
+     - +0.785
+     - 0
+     - +0.057
+     - 0
+     - 0
+     - 1,625,136 die
+   * - ``008-kit-update-eco``
+     - scan_correlator
+     - ECO, extracted
+     - +0.926
+     - 0
+     - +0.079
+     - 0
+     - 0
+     - 7,064,340
+   * - ``008-kit-update-eco``
+     - scan_correlator
+     - ECO sign-off
+     - +0.238
+     - 0
+     - +0.067
+     - 0
+     - 0
+     - 8,622,551 die
+   * - ``009-release``
+     - segment_correlator
+     - release sign-off
+     - +0.829
+     - 0
+     - +0.065
+     - 0
+     - 0
+     - 1,625,136 die
+   * - ``009-release``
+     - scan_correlator
+     - release sign-off
+     - +0.561
+     - 0
+     - +0.090
+     - 0
+     - 0
+     - 8,622,551 die
+   * - ``009-release``
+     - segment_correlator ECO
+     - release sign-off
+     - +0.785
+     - 0
+     - +0.057
+     - 0
+     - 0
+     - 1,625,136 die
+   * - ``009-release``
+     - scan_correlator ECO
+     - release sign-off
+     - +0.238
+     - 0
+     - +0.067
+     - 0
+     - 0
+     - 8,622,551 die
 
 The pictures in this folder are written by ``flow/lib/picture.tcl``
 (``make picture-LEVEL`` after placement, and with ``FLOW_PICTURE_STAGE=final``
 on the routed DEF), then reduced with ImageMagick (``convert -resize 700x
--colors 64``, 1000 pixels wide for the top). The sign-off excerpts
-``*_signoff.txt`` are the check lines of each level's whole run.
+-colors 64``, 1000 pixels wide for the top). The ECO pictures come from the
+same script with ``FLOW_BUILD=build/LEVEL_eco``. The sign-off excerpts
+``*_signoff.txt`` are the check lines of each configuration's whole run in
+the release run.
