@@ -195,6 +195,30 @@ the spine and lost 0.32 ns to the heavier wires. The partition's wire
 capacitance rose 11.7% at typical, 10% from the rules and the rest from
 0.5% more wire and 3.8% more vias around the swapped cells.
 
+Checks seen to fail
+-------------------
+
+Each of the ECO's own checks was run once on an edited copy of a layout, and
+the kit-update script on a damaged copy of the kit's views:
+
+.. list-table::
+   :header-rows: 1
+
+   * - input
+     - result
+   * - the frozen partition, as the ECO's layout
+     - ``FAIL: 1886 instances of banned masters``
+   * - a top with one ``sg13g2_buf_1``
+     - ``FAIL: sg13g2_buf_1 remains at _13640_``
+   * - all swaps made, 750 more cells moved, 10 resized, one added and one removed
+     - ``FAIL: 762 cells changed beyond 1886 swaps, 5.21% of the start's 14626 standard cells (at most 5%)``
+   * - a bank moved by 1.2 um, a pin moved by 5.76 um
+     - ``FAIL: macro g_bank[1].u_bank.u_macro ... moved``, ``FAIL: pin cell_ready ... is now at (470.88 1557) N``
+   * - extraction rules without TopMetal1's tables
+     - ``ERROR: ... no capacitance or resistance table for TopMetal1 (Metal 6)``, and the earlier output kept
+   * - ``setRC.tcl`` without Metal3, a missing fast corner, a cut Liberty
+     - ``does not set Metal3``, ``has no Liberty for fast_1p32V_m40C``, ``ends inside a statement``
+
 Sign-off of the ECO
 -------------------
 
