@@ -1,5 +1,5 @@
 One make signoff from a clean checkout
-=====================================
+======================================
 
 Commit ae38460, the first with the frozen outline among the limits, was
 cloned into a new folder, ``build/`` was linked to a new, empty folder, and

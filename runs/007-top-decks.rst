@@ -1,5 +1,5 @@
 The top's GDS under the kit's full DRC rules
-===========================================
+============================================
 
 The top's sign-off configuration runs the kit's main DRC rules, as the
 sign-off command does at a release for a design of over 10,000 cells. The
