@@ -58,9 +58,14 @@ partition's cell, 1,024 for each of its four banks, and every one of the
 4,096 lies inside a bank's outline. The macro is the kit's own and is not
 changed, and sign-off's DRC does not count them.
 
-The extra rules of the script's ``sg13g2_maximal.drc`` run in one process
-over the whole flat GDS. It was still running after more than three hours
-when this record was written, and has no result here.
+The extra rules of the script's ``sg13g2_maximal.drc`` ran in one process
+over the whole flat GDS, partitions included, and ended after 3 hours
+5 minutes without a marker. The script's summary names the SRAM's off-grid
+pins as the only rule broken::
+
+    Number of DRC errors for maximum rule set: 0
+    KLayout DRC run for maximum ruleSet completed in 11115.76 seconds
+    Violated rules are : {'metal1_pin_Offgrid'}
 
 The sign-off command's own DRC runs the extra rules in parts, with each
 partition as a black box that its own run has passed with the extra rules.
@@ -75,9 +80,9 @@ We ran it on the same GDS with a copy of the top's configuration without
             note: black boxes, not checked inside: RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
             note: density was not checked
 
-So the top's layout passes the kit's main and extra rules, each partition
-passes them in its own run, and the one class of marker that the kit's
-script finds outside them lies inside the kit's SRAM.
+So the top's layout passes the kit's main and extra rules, flat and with
+the partitions as black boxes, and the one class of marker that the kit's
+script finds lies inside the kit's SRAM.
 
 The stricter antenna deck
 -------------------------

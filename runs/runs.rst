@@ -164,7 +164,7 @@ Runs
      - 
      - 
      - 
-     - 0 with the extra rules; 4,096 off-grid markers inside the kit's SRAM
+     - 0 with the extra rules, flat; 4,096 off-grid markers inside the kit's SRAM
      - 
    * - ``008-kit-update-eco``
      - segment_correlator
