@@ -466,7 +466,7 @@ write.
    * - 0x00
      - ``ID``
      - RO
-     - [31:0] 0x50534331
+     - [31:0] 0x50534331 in release 1.0, 0x50534332 in release 1.1
      - 
    * - 0x04
      - ``CONTROL``
@@ -528,6 +528,11 @@ write.
      - RW
      - [11:0] the row count ``n`` loaded at a restart; not part of the committed set
      - 0
+   * - 0x34
+     - ``BLANK_SECTOR``
+     - RW
+     - [10:0] ``FIRST_ROW``, [26:16] ``LAST_ROW``, [31] ``ENABLE``; release 1.1 only, not part of the staging or committed set
+     - 0
 
 ``M`` is written as 0 to 8, and a larger value reads back as 8. ``N`` is
 written as 1 to 8, and 0 reads back as 1 and a larger value as 8. The
@@ -537,6 +542,78 @@ N, threshold, minimum range) is not readable. It is reset only by
 register that is taken in the same ``clk_cfg`` cycle as the copy is not
 part of the copied set. A write of ``COMMIT`` in that cycle sets the bit
 again for the next copy.
+
+Detection blanking sector
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 adds a sector of azimuth in which the block reports no
+detection, such as the arc that the ship's own mast shadows. Only the top
+of release 1.1 has it, that is the layout after the blanking change
+(sign-off configuration ``scan_correlator_blanking``). In the layouts of
+release 1.0, the original and the kit-update ECO, address 0x34 reads 0 and
+ignores writes, and ``ID`` reads 0x50534331. The partition is the same in
+both releases.
+
+A row of azimuth ``a`` is *blanked* when ``ENABLE`` is set and::
+
+    (a - FIRST_ROW) mod 2048 <= (LAST_ROW - FIRST_ROW) mod 2048
+
+So ``FIRST_ROW == LAST_ROW`` blanks one row, a sector with ``FIRST_ROW``
+above ``LAST_ROW`` runs through row 0 (2040 to 7 blanks rows 2040 to 2047
+and 0 to 7), and ``FIRST_ROW == (LAST_ROW + 1) mod 2048`` blanks every row.
+With ``ENABLE`` clear no row is blanked, whatever the two fields hold.
+
+In a blanked row, each of the 256 beats on the scan-converter port carries
+its four ``detect`` bits (``conv_data`` bits 8, 17, 26 and 35) at 0. All
+else is as for a row that is not blanked: the averages, ``conv_row``,
+``conv_last`` and the handshake, the writeback words and the state update
+behind them, the fill requests, ``MISS_COUNT`` and ``ROW_COUNT``. Throughput
+and latency do not change.
+
+``BLANK_SECTOR`` is written like the other registers, byte by byte: byte 0
+holds ``FIRST_ROW[7:0]``, byte 1 ``FIRST_ROW[10:8]``, byte 2
+``LAST_ROW[7:0]``, and byte 3 ``LAST_ROW[10:8]`` and ``ENABLE``. The other
+bits read 0. The register is not part of the staging set, so it applies
+without ``COMMIT`` and is not copied at row 2032.
+
+A row is blanked whole or not at all. The decision is taken at the row's
+*output start*, the ``clk_core`` cycle in which the scan-converter port's
+two-entry output buffer takes the row's beat 0, from the value that the
+register holds in that cycle. The output start comes after the row start
+that ``ROW_STATUS`` shows, later by many rows when ``conv_ready`` holds the
+port back, and ``ROW_STATUS`` does not mark it. At the port it is seen as
+follows. If in the output start cycle ``conv_valid`` was low or
+``conv_ready`` was high, beat 0 is on the port from the next cycle. Otherwise
+beat 0 waits in the buffer's second entry and comes out in the cycle after
+the transfer of the beat ahead of it. The buffer takes a beat only while its
+second entry is empty, so with ``conv_ready`` held high the output start is
+the cycle just before beat 0 first shows.
+
+A write to ``BLANK_SECTOR`` is taken in the ``clk_cfg`` cycle in which
+``cfg_awvalid``, ``cfg_wvalid`` and ``cfg_awready`` are high, and the
+register holds the new value from the rising ``clk_cfg`` edge that ends
+that cycle. A row whose output start lies in a ``clk_core`` cycle that
+begins at or after that edge is decided by the new value. A row whose
+output start lies in an earlier ``clk_core`` cycle, the two ``clk_core``
+cycles of the write's own ``clk_cfg`` cycle included, is decided by the old
+value. A write with some byte strobes low keeps the other bytes, so the
+value in force is the mix of new and kept bytes.
+
+Resets act on the sector as follows.
+
+* ``rst_cfg_n`` alone clears the register. The reset is asserted
+  asynchronously, and the register's bits clear on ``clk_cfg`` edges, so
+  for up to two ``clk_cfg`` edges the register can hold old and cleared
+  bits together. A row whose output start lies from the ``clk_core`` cycle
+  in which ``rst_cfg_n`` falls up to the second rising ``clk_cfg`` edge
+  after it may be blanked or not (still whole). Rows whose output start
+  comes later, until the register is written again, are not blanked. A row
+  whose output start came before keeps its decision, on every beat that
+  leaves after the reset too.
+* ``rst_core_n`` alone leaves the register unchanged. It empties the output
+  buffer and cuts the row in progress, and the first row that reaches the
+  port after the reset is decided afresh at its own output start.
+* ``rst_det_n`` alone leaves the register and the decisions unchanged.
 
 Resets
 ~~~~~~
@@ -563,9 +640,9 @@ Resets
        written after the flush. With ``RESTART_ROWS`` at 0, every prior row
        is then taken as zero state until it has been written again.
    * - ``rst_cfg_n`` alone
-     - Returns every register to its reset value, the committed set and
-       ``COMMIT`` included, and ends any AXI transaction in progress
-       without a response. The core keeps the set in force until the next
+     - Returns every register to its reset value, the committed set,
+       ``COMMIT`` and ``BLANK_SECTOR`` included, and ends any AXI transaction
+       in progress without a response. The core keeps the set in force until the next
        restart or turn, and then loads the committed set's reset values.
 
 While a domain is in reset, none of its ports accepts a transfer:
