@@ -26,7 +26,7 @@ check-scan-%:
 RESET_NETLISTS_segment_correlator = build/segment_correlator/synth/synth.v
 RESET_NETLISTS_scan_correlator = build/segment_correlator/synth/synth.v build/scan_correlator/synth/synth.v
 
-check-reset-%: $$(RESET_NETLISTS_$$*)
+$(CHECK_LEVELS:%=check-reset-%): check-reset-%: $$(RESET_NETLISTS_$$*)
 	$(call check_level,$*)
 	status=0; \
 	$(PYTHON) scripts/reset_x.py --level $* --design $(DESIGN_$*) --simulate '$(SIMULATION)' \
@@ -157,3 +157,62 @@ eco-own-checks:
 	exit $$status
 
 .PHONY: eco-own-checks
+
+# OWN CHECKS ON THE BLANKING LAYOUT
+# Release 1.1's top, made by the blanking stage from the kit-update ECO's routed top, over the ECO's partition.
+BLANKING_DEF ?= build/scan_correlator_blanking/final/final.def
+BLANKING_NETLIST ?= build/scan_correlator_blanking/final/final.v
+BLANKING_CHAINS ?= build/scan_correlator_blanking/final/scan.json
+BLANKING_SYNTH ?= build/scan_correlator_blanking/synth/synth.v
+BLANKING_DESIGN ?= build/sector_blanking/design.json
+BLANKING_START_DEF ?= build/scan_correlator_eco/final/final.def
+BLANKING_RELEASE_DEF ?= build/scan_correlator/final/final.def
+BLANKING_SIGNOFF ?= scan_correlator_blanking
+BLANKING_PARTITION_SIGNOFF ?= segment_correlator_eco
+BLANKING_PARTITION_LEF ?= build/segment_correlator_eco/views/segment_correlator.lef
+BLANKING_PARTITION_NETLIST ?= $(SIGNOFF_OUT)/$(BLANKING_PARTITION_SIGNOFF)/layout/final.v
+BLANKING_LIMIT_PCT ?= 2
+BLANKING_LEFS = $(KIT_LEF) $(call SRAM_LEF,RM_IHPSG13_2P_512x32_c2_bm_bist) $(BLANKING_PARTITION_LEF)
+BLANKING_CHECKS = $(CHECKS_BUILD)/blanking
+
+# Every change counts here, hold buffers and swaps alike. The count from the release 1.0 layout covers both ECOs and
+# is printed without a verdict.
+check-blanking-changes:
+	status=0; \
+	$(PYTHON) scripts/eco_check.py changes --start $(BLANKING_RELEASE_DEF) --final $(BLANKING_DEF) \
+	  --lef $(BLANKING_LEFS) || status=1; \
+	$(PYTHON) scripts/eco_check.py changes --start $(BLANKING_START_DEF) --final $(BLANKING_DEF) \
+	  --lef $(BLANKING_LEFS) --limit-pct $(BLANKING_LIMIT_PCT) || status=1; \
+	exit $$status
+
+# The partition's chains are those of its placement, since the kit-update ECO does not stitch again.
+blanking_layout = ECO_DEF_scan_correlator=$(BLANKING_DEF) START_DEF_scan_correlator=$(BLANKING_START_DEF) \
+  ECO_LEFS_scan_correlator='$(BLANKING_LEFS)' HOLD_DEF_scan_correlator=$(BLANKING_DEF) \
+  HOLD_LEFS_scan_correlator='$(BLANKING_LEFS)' IR_TOP=$(BLANKING_SIGNOFF) IR_PARTITION=$(BLANKING_PARTITION_SIGNOFF) \
+  FLAT_NETLIST_segment_correlator=$(BLANKING_PARTITION_NETLIST) \
+  FLAT_NETLIST_scan_correlator=$(SIGNOFF_OUT)/$(BLANKING_SIGNOFF)/layout/final.v \
+  FLAT_PARASITICS_segment_correlator=$(SIGNOFF_OUT)/$(BLANKING_PARTITION_SIGNOFF)/parasitics \
+  FLAT_PARASITICS_scan_correlator=$(SIGNOFF_OUT)/$(BLANKING_SIGNOFF)/parasitics \
+  SCAN_NETLIST_scan_correlator=$(BLANKING_NETLIST) SCAN_CHAINS_scan_correlator=$(BLANKING_CHAINS) \
+  SCAN_NETLIST_segment_correlator=$(BLANKING_PARTITION_NETLIST) \
+  DESIGN_scan_correlator=$(BLANKING_DESIGN) RESET_NETLISTS_scan_correlator='$(BLANKING_PARTITION_NETLIST) $(BLANKING_SYNTH)' \
+  CHECKS_BUILD=$(BLANKING_CHECKS)
+
+# Each check writes its log, and its reports if any, to a folder of its own.
+blanking_check = mkdir -p $(BLANKING_CHECKS)/$1 && $(MAKE) --no-print-directory $2 $(blanking_layout) 2>&1 \
+  | tee $(BLANKING_CHECKS)/$1/check.log || status=1;
+
+blanking-own-checks:
+	status=0; \
+	$(call blanking_check,banned,check-eco-banned-scan_correlator) \
+	$(call blanking_check,changes,check-blanking-changes) \
+	$(call blanking_check,macros,check-eco-macros-scan_correlator) \
+	$(call blanking_check,hold,check-hold-scan_correlator) \
+	$(call blanking_check,ir,check-ir) \
+	$(call blanking_check,flat_timing,check-flat-timing) \
+	$(call blanking_check,flat_clock,check-flat-clock) \
+	$(call blanking_check,scan_shift,check-scan-scan_correlator) \
+	$(call blanking_check,reset_x,check-reset-scan_correlator) \
+	exit $$status
+
+.PHONY: check-blanking-changes blanking-own-checks

@@ -5,7 +5,7 @@ import sys
 from fractions import Fraction
 from pathlib import Path
 
-from hold_share import CheckError, is_standard_cell, read_lef_masters
+from hold_share import HOLD_NAME, CheckError, is_standard_cell, read_lef_masters
 
 DEF_TOKEN = re.compile(r"\(|\)|[^\s()]+")
 SHOWN = 5                               # instances named for each kind of change
@@ -175,13 +175,14 @@ def check_banned(arguments):
 
 
 def check_changes(arguments):
-    swaps = read_swaps(arguments.swaps)
+    swaps = read_swaps(arguments.swaps) if arguments.swaps else {}
     start, final = Layout(arguments.start), Layout(arguments.final)
     classes = cell_classes(arguments, (start, final))
     before = {name: cell for name, cell in start.components.items() if is_standard_cell(classes[cell[0]])}
     after = {name: cell for name, cell in final.components.items() if is_standard_cell(classes[cell[0]])}
 
-    changes = {"swapped": [], "added": [], "removed": [], "moved": [], "resized": []}
+    kinds = ("swapped",) * bool(swaps) + ("added", "removed", "moved", "resized")
+    changes = {kind: [] for kind in kinds}
     changes["added"] = sorted(set(after) - set(before))
     changes["removed"] = sorted(set(before) - set(after))
     for name in sorted(set(before) & set(after)):
@@ -194,16 +195,16 @@ def check_changes(arguments):
         elif (location, orientation) != (new_location, new_orientation):
             changes["moved"].append(name)
     changed = sum(len(changes[kind]) for kind in ("added", "removed", "moved", "resized"))
-    limit = arguments.limit_pct * len(before) / 100
+    hold = re.compile(HOLD_NAME)
 
     print(f"{arguments.start} -> {arguments.final}")
     print(f"{'':<26} {'start':>9} {'final':>9}")
     print(f"{'standard cells':<26} {len(before):>9} {len(after):>9}")
     print(f"left out: {len(start.components) - len(before)} and {len(final.components) - len(after)} fill, tap and "
           "macro instances")
-    print(f"{'change':<26} {'cells':>9}")
+    print(f"{'change':<26} {'cells':>9} {'hold-fix':>9}")
     for kind, names in changes.items():
-        print(f"{kind:<26} {len(names):>9}")
+        print(f"{kind:<26} {len(names):>9} {sum(bool(hold.fullmatch(name)) for name in names):>9}")
     for kind in ("added", "removed", "moved", "resized"):
         if changes[kind]:
             more = f" and {len(changes[kind]) - SHOWN} more" if len(changes[kind]) > SHOWN else ""
@@ -212,9 +213,13 @@ def check_changes(arguments):
         print(f"FAIL: {arguments.start} holds no standard cell")
         return 1
     share = 100 * changed / len(before)
-    verdict = "PASS" if changed <= limit else "FAIL"
-    print(f"{verdict}: {changed} cells changed beyond {len(changes['swapped'])} swaps, {share:.2f}% of the start's "
-          f"{len(before)} standard cells (at most {arguments.limit_pct:g}%)")
+    counted = f"{changed} cells changed beyond {len(changes['swapped'])} swaps" if swaps else f"{changed} cells changed"
+    if arguments.limit_pct is None:
+        print(f"note: {counted}, {share:.2f}% of the start's {len(before)} standard cells, not judged")
+        return 0
+    verdict = "PASS" if changed <= arguments.limit_pct * len(before) / 100 else "FAIL"
+    print(f"{verdict}: {counted}, {share:.2f}% of the start's {len(before)} standard cells "
+          f"(at most {arguments.limit_pct:g}%)")
     return 0 if verdict == "PASS" else 1
 
 
@@ -286,12 +291,12 @@ def main():
     banned = checks.add_parser("banned", help="no instance of a banned master")
     banned.add_argument("--def", dest="layout", required=True)
     banned.add_argument("--banned", required=True, help="banned.txt of the updated kit")
-    changes = checks.add_parser("changes", help="standard cells changed beyond the swaps of banned cells")
+    changes = checks.add_parser("changes", help="standard cells changed, beyond the swaps of banned cells if given")
     changes.add_argument("--start", required=True)
     changes.add_argument("--final", required=True)
-    changes.add_argument("--swaps", required=True, help="swaps.txt of the updated kit")
+    changes.add_argument("--swaps", help="swaps.txt of the updated kit; without it every change counts")
     changes.add_argument("--lef", nargs="+", required=True, help="cell and macro LEFs")
-    changes.add_argument("--limit-pct", type=float, default=5.0)
+    changes.add_argument("--limit-pct", type=float, help="without it the count is printed and not judged")
     macros = checks.add_parser("macros", help="macros, die area and pins as in the start")
     macros.add_argument("--start", required=True)
     macros.add_argument("--final", required=True)
@@ -300,7 +305,7 @@ def main():
 
     try:
         for path in [getattr(arguments, name) for name in ("layout", "banned", "start", "final", "swaps")
-                     if hasattr(arguments, name)] + getattr(arguments, "lef", []):
+                     if getattr(arguments, name, None)] + getattr(arguments, "lef", []):
             if not Path(path).is_file():
                 raise CheckError(f"{path} does not exist")
         return {"banned": check_banned, "changes": check_changes, "macros": check_macros}[arguments.check](arguments)

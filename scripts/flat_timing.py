@@ -13,7 +13,8 @@ MODES = ("func", "shift")
 CORNERS = ("slow_1p08V_125C", "fast_1p32V_m40C")
 CLOCK_CORNER = "slow_1p08V_125C"
 TIME_LIMIT = 900
-FIGURES = ("setup_wns", "setup_tns", "hold_wns", "hold_tns", "unannotated")
+FIGURES = ("setup_wns", "setup_tns", "hold_wns", "hold_tns", "unannotated", "unannotated_loaded")
+SHOWN = 5                               # drivers named in a failure
 
 
 def parasitics(folder, corner):
@@ -44,13 +45,25 @@ def inputs(arguments):
     return [path for path in paths if not Path(path).is_file()]
 
 
+def loaded_drivers(reports):
+    try:
+        rows = [line.split("\t") for line in (reports / "unannotated.tsv").read_text().splitlines()[1:]]
+    except OSError:
+        return "no list"
+    names = [row[0] for row in rows if len(row) == 2 and row[1] != "0"]
+    more = f" and {len(names) - SHOWN} more" if len(names) > SHOWN else ""
+    return ", ".join(names[:SHOWN]) + more
+
+
 def check_slack(arguments, work):
+    extracted = "none" not in (arguments.top_parasitics, arguments.partition_parasitics)
     runs = [(mode, corner) for mode in MODES for corner in CORNERS]
     with ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
         codes = list(pool.map(lambda run: session(arguments, "flat_timing.tcl", *run, work / f"{run[0]}_{run[1]}"), runs))
 
     faults = []
-    print(f"{'mode':<6} {'corner':<17} {'WNS ns':>9} {'TNS ns':>11} {'hold WNS ns':>12} {'hold TNS ns':>12} {'unannotated':>12}")
+    print(f"{'mode':<6} {'corner':<17} {'WNS ns':>9} {'TNS ns':>11} {'hold WNS ns':>12} {'hold TNS ns':>12} {'unannotated':>12} "
+          f"{'with load':>10}")
     for (mode, corner), code in zip(runs, codes):
         reports = work / f"{mode}_{corner}"
         if code is None:
@@ -65,12 +78,20 @@ def check_slack(arguments, work):
             continue
         if code != 0:
             faults.append(f"{mode} {corner}: the session ended with {code}; see {reports / 'session.log'}")
-        print(f"{mode:<6} {corner:<17} {values[0]:>9.3f} {values[1]:>11.3f} {values[2]:>12.3f} {values[3]:>12.3f} {values[4]:>12.0f}")
+        print(f"{mode:<6} {corner:<17} {values[0]:>9.3f} {values[1]:>11.3f} {values[2]:>12.3f} {values[3]:>12.3f} {values[4]:>12.0f} "
+              f"{values[5]:>10.0f}")
         if values[0] < 0:
             faults.append(f"{mode} {corner}: setup slack {values[0]:.3f} ns; see {reports / 'setup.rpt'}")
         if values[2] < 0:
             faults.append(f"{mode} {corner}: hold slack {values[2]:.3f} ns; see {reports / 'hold.rpt'}")
-    print("unannotated: drivers whose nets hold no parasitics, listed in annotation.rpt beside each session's reports")
+        if values[5] and extracted:
+            count = "1 driver with a load has" if values[5] == 1 else f"{values[5]:.0f} drivers with a load have"
+            faults.append(f"{mode} {corner}: {count} no parasitics ({loaded_drivers(reports)}); "
+                          f"see {reports / 'unannotated.tsv'}")
+    print("unannotated: drivers whose nets hold no parasitics, with their loads in unannotated.tsv beside each "
+          "session's reports")
+    print("with load: those of them that drive a load, which fail the check. A driver without a load has no wire to "
+          "extract.")
     return faults, "flat timing of the block"
 
 

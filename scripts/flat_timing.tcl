@@ -17,9 +17,43 @@ puts $channel "setup_wns [read_figure {report_worst_slack -max -digits 4} {worst
 puts $channel "setup_tns [read_figure {report_tns -max -digits 4} {tns max (\S+)}]"
 puts $channel "hold_wns [read_figure {report_worst_slack -min -digits 4} {worst slack min (\S+)}]"
 puts $channel "hold_tns [read_figure {report_tns -min -digits 4} {tns min (\S+)}]"
+
+# ANNOTATION
 report_parasitic_annotation -report_unannotated > $reports/annotation.rpt
+# The count includes drivers without a load, which the extraction leaves out. On the top these are the unread inputs
+# cfg_arprot, cfg_awprot and cfg_wdata[31:24], the two-port SRAM's unused A_DOUT pins, and in the original layout a
+# buffer that the router's repair left without a load. They are no missing parasitics. Partly annotated drivers are
+# added to the count.
 set unannotated [read_figure {report_parasitic_annotation} {Found (\d+) unannotated drivers}]
+incr unannotated [read_figure {report_parasitic_annotation} {Found (\d+) partially unannotated drivers}]
 puts $channel "unannotated $unannotated"
+
+# LOADS OF UNANNOTATED DRIVERS
+# A name that matches no pin or port is taken as loaded, to avoid passing on a driver that was not looked at.
+set listing [open $reports/annotation.rpt]
+set drivers [lmap line [split [read $listing] \n] {
+  if {[regexp {^Found } $line] || [string trim $line] eq ""} continue
+  string trim $line
+}]
+close $listing
+set loaded 0
+set table [open $reports/unannotated.tsv w]
+puts $table "driver\tloads"
+foreach name $drivers {
+  set driver [get_pins -quiet $name]
+  if {![llength $driver]} {
+    set driver [get_ports -quiet $name]
+  }
+  set loads unknown
+  if {[llength $driver]} {
+    set net [get_nets -quiet -of_objects $driver]
+    set loads [expr {[llength $net] ? [read_figure [list report_net $net] {Number of loads: (\d+)}] : 0}]
+  }
+  incr loaded [expr {$loads ne "0"}]
+  puts $table "$name\t$loads"
+}
+close $table
+puts $channel "unannotated_loaded $loaded"
 close $channel
 
 # PATHS
