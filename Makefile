@@ -105,6 +105,51 @@ ci-equiv: place-segment_correlator
 
 test: model-test $(addprefix function-,$(LEVELS)) ci-synth ci-place ci-equiv
 
+# RELEASE 1.1: DETECTION BLANKING
+# The change's patches apply to a copy of the frozen sources, and the copy's design description names the copied
+# files, so that the frozen design still builds as it stands. The top is synthesized again from the copy.
+BLANKING_PATCHES := $(sort $(wildcard eco/sector_blanking/*.patch))
+BLANKING_COPY = build/sector_blanking
+BLANKING_DESIGN = $(BLANKING_COPY)/design.json
+BLANKING_FROZEN := $(RTL_scan_correlator) $(sort $(wildcard model/*.py tb/*.sv tests/cases/*.txt)) design.json
+RTL_scan_correlator_blanking = $(addprefix $(BLANKING_COPY)/,$(RTL_scan_correlator))
+
+$(BLANKING_COPY)/inputs.sha256: FORCE
+	$(call stamp,$(BLANKING_PATCHES) $(BLANKING_FROZEN),)
+
+$(BLANKING_DESIGN): $(BLANKING_COPY)/inputs.sha256
+	rm -rf $(addprefix $(@D)/,rtl model tb tests design.json)
+	cp -r rtl model tb tests design.json $(@D)/
+	for patch in $(BLANKING_PATCHES); do patch -p1 -s -d $(@D) <$$patch || exit 1; done
+	$(PYTHON) -c 'import json, sys; folder = sys.argv[1]; path = folder + "/design.json"; design = json.load(open(path)); \
+	  copy = lambda name: folder + "/" + name; bench = design["bench"]; \
+	  design["files"] = [copy(name) for name in design["files"]]; design["model"] = copy(design["model"]); \
+	  bench["files"] = [copy(name) for name in bench["files"]]; bench["data"] = [copy(name) for name in bench["data"]]; \
+	  json.dump(design, open(path, "w"), indent=2)' $(@D)
+
+build/scan_correlator_blanking/synth/inputs.sha256: $(BLANKING_DESIGN) FORCE
+	$(call stamp,$(RTL_scan_correlator_blanking) constraints/scan_correlator.sdc $(SYNTHESIS_FILES),$(SYNTHESIS_VERSION) segment_correlator)
+
+build/scan_correlator_blanking/synth/synth.v: build/scan_correlator_blanking/synth/inputs.sha256
+	rm -rf $(@D)/stages
+	SYNTH_BLACKBOXES=segment_correlator $(SYNTHESIS) scan_correlator $(@D) $(RTL_scan_correlator_blanking) \
+	  >$(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	grep -E '^(Warning|Error)' $(@D)/synth.log || true
+
+blanking-sources: $(BLANKING_DESIGN)
+synth-scan_correlator_blanking: build/scan_correlator_blanking/synth/synth.v
+	@grep -E '^(cells|registers|area|worst slack)' $(<D)/results.txt | sed 's/^/scan_correlator_blanking: /'
+
+# The patched model's unit tests, and the design, bench, mutant and coverage checks of the changed top.
+blanking-model-test: $(BLANKING_DESIGN)
+	cd $(BLANKING_COPY) && python3 -m unittest discover -s model
+
+function-scan_correlator_blanking: $(BLANKING_DESIGN)
+	signoff run signoff/scan_correlator_blanking.toml --only lock,design,bench,mutants,coverage \
+	  --out build/ci/function_scan_correlator_blanking -j $(THREADS)
+
+.PHONY: blanking-sources synth-scan_correlator_blanking blanking-model-test function-scan_correlator_blanking
+
 # SIGN-OFF
 # Every level from its sources to GDS, the partition first because the top's run needs the partition's verdict on
 # the same GDS, then the kit-update ECO of both levels on their routed databases, the project's own checks on
