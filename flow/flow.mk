@@ -213,3 +213,46 @@ $(ECO_BLOCK_LIBS): $(ECO_BLOCK_DIR)/segment_correlator.lef
 
 eco-views-segment_correlator: $(ECO_BLOCK_DIR)/segment_correlator.lef
 .PHONY: eco-views-segment_correlator
+
+# DETECTION BLANKING (RELEASE 1.1)
+# The functional change starts from the top's kit-update ECO database. The patch of the new netlist is worked out
+# against that database's netlist, and the stage applies it with the updated kit and the partition's ECO views.
+BLANKING_BUILD := $(BUILD)/scan_correlator_blanking
+BLANKING_START := $(BUILD)/scan_correlator_eco/final
+BLANKING_NETLIST ?= $(BLANKING_BUILD)/synth/synth.v
+BLANKING_LIBERTY = $(KIT_UPDATE)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+
+inputs_blanking_patch = flow/scan_correlator/blanking_patch.py $(BLANKING_NETLIST) $(BLANKING_START)/final.v \
+  $(KIT_UPDATE)/summary.txt
+inputs_blanking = $(FLOW_LIB) flow/lib/kit_update.tcl flow/lib/clock.tcl $(SCAN_LIB) flow/scan_correlator/setup.tcl \
+  flow/scan_correlator/blanking.tcl $(SDC_scan_correlator) $(BLANKING_START)/final.odb $(KIT_UPDATE)/summary.txt \
+  $(ECO_BLOCK_LIBS) $(BLANKING_BUILD)/patch/patch.tcl
+
+$(BLANKING_BUILD)/patch/inputs.sha: $(filter $(BUILD)/%,$(inputs_blanking_patch)) FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(inputs_blanking_patch) | cut -d " " -f 1 | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(BLANKING_BUILD)/patch/patch.tcl: $(BLANKING_BUILD)/patch/inputs.sha
+	$(PYTHON) flow/scan_correlator/blanking_patch.py patch --old $(BLANKING_START)/final.v --new $(BLANKING_NETLIST) \
+	  --liberty $(BLANKING_LIBERTY) --output $@ | tee $(@D)/patch.log
+
+$(BLANKING_BUILD)/eco/inputs.sha: $(filter $(BUILD)/%,$(inputs_blanking)) FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(inputs_blanking) | cut -d " " -f 1 | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(BLANKING_BUILD)/final/final.odb: $(BLANKING_BUILD)/eco/inputs.sha
+	FLOW_LEVEL=scan_correlator FLOW_BUILD=$(BLANKING_BUILD) FLOW_START=$(BLANKING_START)/final.odb \
+	  FLOW_SDC=$(SDC_scan_correlator) FLOW_BLOCK_DIR=$(ECO_BLOCK_DIR) FLOW_KIT_UPDATE=$(KIT_UPDATE) \
+	  FLOW_HOOKS=$(PNR_HOOKS) FLOW_PATCH=$(BLANKING_BUILD)/patch/patch.tcl \
+	  $(PNR) -exit -no_init -threads $(PNR_THREADS) -log $(BLANKING_BUILD)/eco/eco.log flow/scan_correlator/blanking.tcl
+	$(PYTHON) flow/scan_correlator/blanking_patch.py chains --start $(BUILD)/scan_correlator/place/scan.json \
+	  --insertions $(BLANKING_BUILD)/eco/scan_insertions.txt --output $(BLANKING_BUILD)/final/scan.json
+
+GDS_LEFS_scan_correlator_blanking = $(GDS_LEFS_scan_correlator_eco)
+GDS_CELLS_scan_correlator_blanking = $(GDS_CELLS_scan_correlator_eco)
+$(eval $(call gds_rules,scan_correlator_blanking))
+
+blanking-scan_correlator: $(BLANKING_BUILD)/final/final.gds
+.PHONY: blanking-scan_correlator
