@@ -103,7 +103,8 @@ ci-synth: $(addprefix synth-,$(LEVELS)) $(addprefix early-,$(LEVELS))
 ci-equiv: place-segment_correlator
 	$(MAKE) equiv-segment_correlator NETLIST=build/segment_correlator/place/segment_correlator.v
 
-test: model-test $(addprefix function-,$(LEVELS)) ci-synth ci-place ci-equiv
+test: model-test $(addprefix function-,$(LEVELS)) blanking-model-test function-scan_correlator_blanking ci-synth \
+  ci-place ci-equiv
 
 # RELEASE 1.1: DETECTION BLANKING
 # The change's patches apply to a copy of the frozen sources, and the copy's design description names the copied
@@ -152,8 +153,9 @@ function-scan_correlator_blanking: $(BLANKING_DESIGN)
 
 # SIGN-OFF
 # Every level from its sources to GDS, the partition first because the top's run needs the partition's verdict on
-# the same GDS, then the kit-update ECO of both levels on their routed databases, the project's own checks on
-# both layouts, and the hand-off views. Every step runs, and the target fails if any of them failed.
+# the same GDS, then the kit-update ECO of both levels on their routed databases, the blanking change of release
+# 1.1 on the top's ECO database, the project's own checks on every layout, and the hand-off views. Every step
+# runs, and the target fails if any of them failed.
 signoff: final-segment_correlator views-segment_correlator final-scan_correlator
 	status=0; \
 	signoff run signoff/segment_correlator.toml -j $(SIGNOFF_JOBS) || status=1; \
@@ -161,8 +163,11 @@ signoff: final-segment_correlator views-segment_correlator final-scan_correlator
 	$(MAKE) eco-segment_correlator eco-views-segment_correlator eco-scan_correlator || status=1; \
 	signoff run signoff/segment_correlator_eco.toml -j $(SIGNOFF_JOBS) || status=1; \
 	signoff run signoff/scan_correlator_eco.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) blanking-scan_correlator || status=1; \
+	signoff run signoff/scan_correlator_blanking.toml -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	$(MAKE) -k eco-own-checks || status=1; \
+	$(MAKE) -k blanking-own-checks || status=1; \
 	$(MAKE) handoff || status=1; \
 	exit $$status
 

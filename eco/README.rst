@@ -1,9 +1,14 @@
 ECO patches
 ===========
 
-The kit-update ECO changes no RTL and no test, so this folder holds no
-patch. The ECO is the ``eco`` stage of each level's layout flow, which works
-on the frozen routed database (the layout flow notes, section Kit-update
-ECO). A functional change after the freeze would go here as a patch that
-``make`` applies to a copy of the sources, so that the frozen design still
-builds as it stands.
+Each folder here holds the patches of one change made after the RTL freeze.
+``make`` applies them to a copy of the frozen sources under ``build/``, so
+that the frozen design still builds as it stands, and the change's own
+layout stage and sign-off configuration take that copy.
+
+* ``sector_blanking/``: the detection blanking sector of release 1.1, on
+  the top only.
+
+The kit-update ECO changes no RTL and no test, so it has no patch. It is the
+``eco`` stage of each level's layout flow, which works on the frozen routed
+database (the layout flow notes, section Kit-update ECO).

@@ -1,14 +1,15 @@
 # HAND-OFF
-# Each level goes out from its final database, and its ECO from the ECO's database with the updated kit.
+# Each level goes out from its final database, and its ECO from the ECO's database with the updated kit, as does
+# the top of release 1.1 after the blanking change, over the partition's ECO views.
 HANDOFF_DIR ?= $(BUILD)/handoff
 KIT_UPDATE ?= $(BUILD)/kit_update
-HANDOFF_LEVELS := $(LAYOUT_LEVELS) $(LAYOUT_LEVELS:%=%_eco)
+HANDOFF_LEVELS := $(LAYOUT_LEVELS) $(LAYOUT_LEVELS:%=%_eco) scan_correlator_blanking
 HANDOFF_VIEWS := slow typ fast
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
-handoff_level = $(patsubst %_eco,%,$1)
-handoff_eco = $(filter %_eco,$1)
+handoff_level = $(patsubst %_blanking,%,$(patsubst %_eco,%,$1))
+handoff_eco = $(filter %_eco %_blanking,$1)
 
 # Cell Liberty, extraction rules and wire values, from the kit or from its update.
 HANDOFF_KIT := $(HANDOFF_CORNERS:%=$(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_%.lib) \
@@ -18,7 +19,7 @@ HANDOFF_KIT_UPDATE = $(HANDOFF_CORNERS:%=$(KIT_UPDATE)/lib/sg13g2_stdcell_%.lib)
 handoff_kit = $(if $(call handoff_eco,$1),$(HANDOFF_KIT_UPDATE),$(HANDOFF_KIT))
 
 # A top is modelled on the views that its partition hands off.
-handoff_block = $(if $(filter scan_correlator%,$1),$(HANDOFF_DIR)/$(subst scan_correlator,segment_correlator,$1))
+handoff_block = $(if $(filter scan_correlator%,$1),$(HANDOFF_DIR)/$(subst scan_correlator,segment_correlator,$(patsubst %_blanking,%_eco,$1)))
 handoff_block_views = $(addprefix $1/segment_correlator,.lef _slow.lib _typ.lib _fast.lib)
 handoff_files = $(addprefix $1,.gds .lef .v $(HANDOFF_VIEWS:%=_%.lib) $(HANDOFF_VIEWS:%=_%.spef) $(HANDOFF_MODES:%=_%.sdc))
 
@@ -75,5 +76,5 @@ $(foreach name,segment_correlator segment_correlator_eco,\
 $(HANDOFF_KIT_UPDATE): $(KIT_UPDATE)/summary.txt
 
 handoff-eco: $(LAYOUT_LEVELS:%=handoff-%_eco)
-handoff: $(LAYOUT_LEVELS:%=handoff-%) handoff-eco
+handoff: $(LAYOUT_LEVELS:%=handoff-%) handoff-eco handoff-scan_correlator_blanking
 .PHONY: handoff handoff-eco

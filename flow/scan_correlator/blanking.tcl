@@ -54,14 +54,29 @@ proc unloaded_cells {} {
 # net of the database, to a port or to a tie. An input port hands its loads to its port buffer.
 source $::env(FLOW_PATCH)
 
+# A port that nothing read before gets a buffer of its own beside its pin, as every port has.
 proc port_net {name} {
-  set net [[[ord::get_db_block] findBTerm $name] getNet]
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $name]
+  set net [$bterm getNet]
   set loads [$net getITerms]
   if {[llength $loads] == 1} {
     set inst [[lindex $loads 0] getInst]
     if {[is_buffer [$inst getMaster]]} {
       return [[$inst findITerm X] getNet]
     }
+  }
+  if {[llength $loads] == 0} {
+    set buffer_name blanking_input_[regsub -all {[][]} $name _]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $::port_buffer_master] $buffer_name]
+    set output [odb::dbNet_create $block ${buffer_name}_net]
+    [$inst findITerm A] connect $net
+    [$inst findITerm X] connect $output
+    set box [$bterm getBBox]
+    $inst setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    $inst setPlacementStatus PLACED
+    lappend ::port_buffers $inst
+    return $output
   }
   return $net
 }
@@ -95,7 +110,7 @@ proc patch_net {reference} {
       set inst [$block findInst blanking_tie_${name}_$index]
       if {$inst eq "NULL"} {
         set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] blanking_tie_${name}_$index]
-        [$inst findITerm $pin] connect [odb::dbNet_create $block blanking_tie_${name}_$index]
+        [$inst findITerm $pin] connect [odb::dbNet_create $block blanking_tie_net_${name}_$index]
         lappend ::tie_cells $inst
       }
       return [[$inst findITerm $pin] getNet]
@@ -108,6 +123,8 @@ set unloaded_at_start [lmap inst [unloaded_cells] { $inst getName }]
 set tie_loads(0) -1
 set tie_loads(1) -1
 set tie_cells {}
+set port_buffers {}
+set port_buffer_master sg13g2_buf_4
 set new_registers {}
 foreach entry $patch_registers {
   lassign $entry name master clock
@@ -131,7 +148,8 @@ foreach entry $patch_connections {
   }
   $iterm connect [patch_net $reference]
 }
-set new_cells [concat $new_cells $tie_cells]
+set new_cells [concat $new_cells $tie_cells $port_buffers]
+puts "ECO: [llength $port_buffers] port buffers added for ports that nothing read before"
 puts "ECO: [llength $new_registers] registers and [llength $new_cells] logic cells added, $moved_pins pins of the\
   database moved to the patch"
 
@@ -236,10 +254,9 @@ foreach inst $patch_insts {
 }
 
 # CLOCKS
-# The clk_cfg leaves are full at the kit's fanout limit, so the new clk_cfg registers get leaves of their own, each
-# with at most eight of them, on the parent net nearest to them that has room. If they then come early against the
-# mean arrival of clk_cfg, a delay buffer goes ahead of the new leaves. A new clk_core register takes a free place on
-# the nearest clk_core leaf.
+# The leaves are full at the kit's fanout limit, or near it, so the new registers of each clock get leaves of their
+# own, each with at most eight of them, on the parent net nearest to them that has room. If they then come early
+# against the mean arrival of their clock, a delay buffer goes ahead of the new leaves.
 proc clock_leaf_nets {clock} {
   set leaves [dict create]
   foreach pin [get_pins [all_registers -clock $clock -edge_triggered -clock_pins]] {
@@ -291,122 +308,105 @@ foreach entry $patch_registers inst $new_registers {
   dict lappend by_clock [lindex $entry 2] $inst
 }
 
-# clk_cfg: new leaves on the nearest parent with room
-set cfg_new [dict get $by_clock clk_cfg]
-set cfg_centre [centre_of $cfg_new]
-set leaf_count [expr {([llength $cfg_new] + $clock_cluster_size - 1) / $clock_cluster_size}]
-set best ""
-set best_distance inf
-set leaf_master ""
-foreach name [clock_leaf_nets clk_cfg] {
-  set driver [net_driver_inst [$block findNet $name]]
-  if {$driver eq "" || ![is_buffer [$driver getMaster]]} continue
-  set parent [[$driver findITerm A] getNet]
-  if {![free_clock_net $parent clk_cfg]} continue
-  set room [expr {$clock_cluster_size - [llength [$parent getITerms]] + 1}]
-  if {$room < $leaf_count} continue
-  set here [distance [instance_centre $driver] $cfg_centre]
-  if {$here < $best_distance} {
-    set best $parent
-    set best_distance $here
-    set leaf_master [[$driver getMaster] getName]
-  }
-}
-if {$best eq ""} {
-  error "CLOCK: no clk_cfg parent net has room for $leaf_count leaves"
-}
-puts "ECO: clk_cfg leaves on [$best getName], [format %.0f [expr {$best_distance / [dbu]}]] um from the new registers"
-set sorted [lsort -command {apply {{a b} {
-  expr {[lindex [instance_centre $a] 0] - [lindex [instance_centre $b] 0]}
-}}} $cfg_new]
-set groups [split_evenly $sorted $leaf_count]
-set index 0
-foreach group $groups {
-  incr index
-  set leaf [odb::dbInst_create $block [[ord::get_db] findMaster $leaf_master] blanking_clk_cfg_leaf_$index]
-  set net [odb::dbNet_create $block blanking_clk_cfg_leaf_$index]
-  $net setSigType CLOCK
-  [$leaf findITerm A] connect $best
-  [$leaf findITerm X] connect $net
-  foreach inst $group {
-    [$inst findITerm CLK] connect $net
-  }
-  lassign [centre_of $group] x y
-  $leaf setLocation [expr {int($x)}] [expr {int($y)}]
-  $leaf setPlacementStatus PLACED
-  lappend clock_cells $leaf
-  lappend leaf_cells $leaf
-}
-
-# clk_core: a free place on the leaf whose registers lie nearest
-foreach inst [dict get $by_clock clk_core] {
-  set here [instance_centre $inst]
+# New leaves on the nearest parent with room, for each clock
+set leaf_cells [dict create]
+dict for {clock insts} $by_clock {
+  set centre [centre_of $insts]
+  set leaf_count [expr {([llength $insts] + $clock_cluster_size - 1) / $clock_cluster_size}]
   set best ""
   set best_distance inf
-  foreach name [clock_leaf_nets clk_core] {
-    set net [$block findNet $name]
-    if {[llength [$net getITerms]] > $clock_cluster_size} continue
-    set driver [net_driver_inst $net]
-    if {$driver eq "" || ![is_buffer [$driver getMaster]] || ![free_clock_net $net clk_core]} continue
-    set sinks [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]} }]
-    set distance [distance [centre_of $sinks] $here]
-    if {$distance < $best_distance} {
-      set best $net
-      set best_distance $distance
+  set leaf_master ""
+  foreach name [clock_leaf_nets $clock] {
+    set driver [net_driver_inst [$block findNet $name]]
+    if {$driver eq "" || ![is_buffer [$driver getMaster]]} continue
+    set parent [[$driver findITerm A] getNet]
+    if {![free_clock_net $parent $clock]} continue
+    set room [expr {$clock_cluster_size - [llength [$parent getITerms]] + 1}]
+    if {$room < $leaf_count} continue
+    set here [distance [instance_centre $driver] $centre]
+    if {$here < $best_distance} {
+      set best $parent
+      set best_distance $here
+      set leaf_master [[$driver getMaster] getName]
     }
   }
   if {$best eq ""} {
-    error "CLOCK: no clk_core leaf has room for [$inst getName]"
+    error "CLOCK: no $clock parent net has room for $leaf_count leaves"
   }
-  [$inst findITerm CLK] connect $best
-  puts "ECO: [$inst getName] on clk_core leaf [$best getName]"
+  puts "ECO: $leaf_count $clock leaves on [$best getName], [format %.0f [expr {$best_distance / [dbu]}]] um from the\
+    new registers"
+  set sorted [lsort -command {apply {{a b} {
+    expr {[lindex [instance_centre $a] 0] - [lindex [instance_centre $b] 0]}
+  }}} $insts]
+  set index 0
+  foreach group [split_evenly $sorted $leaf_count] {
+    incr index
+    set leaf [odb::dbInst_create $block [[ord::get_db] findMaster $leaf_master] blanking_${clock}_leaf_$index]
+    set net [odb::dbNet_create $block blanking_${clock}_leaf_net_$index]
+    $net setSigType CLOCK
+    [$leaf findITerm A] connect $best
+    [$leaf findITerm X] connect $net
+    foreach inst $group {
+      [$inst findITerm CLK] connect $net
+    }
+    lassign [centre_of $group] x y
+    $leaf setLocation [expr {int($x)}] [expr {int($y)}]
+    $leaf setPlacementStatus PLACED
+    lappend clock_cells $leaf
+    dict lappend leaf_cells $clock $leaf
+  }
 }
 
 place_changed_cells $before
 estimate_parasitics -placement
-set patch_clock_pins [lmap inst $cfg_new { format %s/CLK [$inst getName] }]
-
-proc mean_of_pins {pins corner} {
+proc mean_of_pins {clock pins corner} {
   set times {}
   foreach pin $pins {
     with_output_to_variable text [list report_arrival -scene $corner -digits 4 [get_pins $pin]]
-    if {[regexp -line "^\\(clk_cfg \\^\\) r \\S+:(\\S+)" $text -> late] && [string is double -strict $late]} {
+    if {[regexp -line "^\\($clock \\^\\) r \\S+:(\\S+)" $text -> late] && [string is double -strict $late]} {
       lappend times $late
     }
   }
   if {![llength $times]} {
-    error "CLOCK: no arrival at the new clk_cfg registers"
+    error "CLOCK: no arrival at the new $clock registers"
   }
   return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
 }
 
-set target [mean_clock_arrival clk_cfg $fast_corner]
-set stages 0
-while {$target - [mean_of_pins $patch_clock_pins $fast_corner] > $clock_balance_tolerance} {
-  incr stages
-  set net [[[lindex $leaf_cells 0] findITerm A] getNet]
-  set delay [odb::dbInst_create $block [[ord::get_db] findMaster $clock_delay_buffer] blanking_clk_cfg_delay_$stages]
-  set delayed [odb::dbNet_create $block blanking_clk_cfg_delay_$stages]
-  $delayed setSigType CLOCK
-  [$delay findITerm A] connect $net
-  [$delay findITerm X] connect $delayed
-  foreach leaf $leaf_cells {
-    [$leaf findITerm A] disconnect
-    [$leaf findITerm A] connect $delayed
+set delay_stages 0
+dict for {clock insts} $by_clock {
+  set pins [lmap inst $insts { format %s/CLK [$inst getName] }]
+  set target [mean_clock_arrival $clock $fast_corner]
+  set stages 0
+  while {$target - [mean_of_pins $clock $pins $fast_corner] > $clock_balance_tolerance} {
+    incr stages
+    incr delay_stages
+    set leaves [dict get $leaf_cells $clock]
+    set net [[[lindex $leaves 0] findITerm A] getNet]
+    set delay [odb::dbInst_create $block [[ord::get_db] findMaster $clock_delay_buffer] \
+      blanking_${clock}_delay_$stages]
+    set delayed [odb::dbNet_create $block blanking_${clock}_delay_net_$stages]
+    $delayed setSigType CLOCK
+    [$delay findITerm A] connect $net
+    [$delay findITerm X] connect $delayed
+    foreach leaf $leaves {
+      [$leaf findITerm A] disconnect
+      [$leaf findITerm A] connect $delayed
+    }
+    lassign [centre_of $leaves] x y
+    $delay setLocation [expr {int($x)}] [expr {int($y)}]
+    $delay setPlacementStatus PLACED
+    lappend clock_cells $delay
+    place_changed_cells $before
+    estimate_parasitics -placement
+    if {$stages > 4} {
+      error "CLOCK: the new $clock leaves stay early after $stages delay buffers"
+    }
   }
-  lassign [centre_of $leaf_cells] x y
-  $delay setLocation [expr {int($x)}] [expr {int($y)}]
-  $delay setPlacementStatus PLACED
-  lappend clock_cells $delay
-  place_changed_cells $before
-  estimate_parasitics -placement
-  if {$stages > 4} {
-    error "CLOCK: the new clk_cfg leaves stay early after $stages delay buffers"
+  foreach corner [list $fast_corner $slow_corner] {
+    puts [format "ECO: new %s registers at %.3f ns against the %s mean %.3f ns at %s, %d delay buffers" $clock \
+      [mean_of_pins $clock $pins $corner] $clock [mean_clock_arrival $clock $corner] $corner $stages]
   }
-}
-foreach corner [list $fast_corner $slow_corner] {
-  puts [format "ECO: new clk_cfg registers at %.3f ns against the clk_cfg mean %.3f ns at %s, %d delay buffers" \
-    [mean_of_pins $patch_clock_pins $corner] [mean_clock_arrival clk_cfg $corner] $corner $stages]
 }
 
 # SCAN
@@ -510,7 +510,20 @@ foreach net $changed {
 }
 puts "ECO: [llength $changed_cells] cells changed, [llength $changed] nets to route again"
 global_route -end_incremental -congestion_report_file $folder/congestion.rpt
+
+# Diodes go beside the pins that need them, and only new cells may move for them.
+set locked {}
+foreach name $start_cells {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL" && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 repair_antennas $diode_cell -ratio_margin $antenna_margin
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement
 detailed_route -output_drc $folder/drc.rpt -bottom_routing_layer Metal1 -top_routing_layer $max_routing_layer \
   -verbose 1
@@ -531,7 +544,7 @@ set channel [open $build_dir/eco/changes.txt w]
 puts $channel "registers_added [llength $new_registers]"
 puts $channel "logic_added [llength $new_cells]"
 puts $channel "clock_cells_added [llength $clock_cells]"
-puts $channel "clock_delay_buffers $stages"
+puts $channel "clock_delay_buffers $delay_stages"
 puts $channel "swept [llength $swept]"
 puts $channel "pins_moved $moved_pins"
 puts $channel "banned_left [llength [banned_instances]]"
