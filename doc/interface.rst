@@ -580,8 +580,10 @@ A row is blanked whole or not at all. The decision is taken at the row's
 *output start*, the ``clk_core`` cycle in which the scan-converter port's
 two-entry output buffer takes the row's beat 0, from the value that the
 register holds in that cycle. The output start comes after the row start
-that ``ROW_STATUS`` shows, later by many rows when ``conv_ready`` holds the
-port back, and ``ROW_STATUS`` does not mark it. At the port it is seen as
+that ``ROW_STATUS`` shows, by at least the partitions' latency and by
+thousands of cycles while ``conv_ready`` holds the port back, during which
+``ROW_STATUS`` can already show the next row. ``ROW_STATUS`` does not mark
+the output start. At the port it is seen as
 follows. If in the output start cycle ``conv_valid`` was low or
 ``conv_ready`` was high, beat 0 is on the port from the next cycle. Otherwise
 beat 0 waits in the buffer's second entry and comes out in the cycle after
@@ -603,11 +605,12 @@ Resets act on the sector as follows.
 
 * ``rst_cfg_n`` alone clears the register. The reset is asserted
   asynchronously, and the register's bits clear on ``clk_cfg`` edges, so
-  for up to two ``clk_cfg`` edges the register can hold old and cleared
-  bits together. A row whose output start lies from the ``clk_core`` cycle
-  in which ``rst_cfg_n`` falls up to the second rising ``clk_cfg`` edge
-  after it may be blanked or not (still whole). Rows whose output start
-  comes later, until the register is written again, are not blanked. A row
+  until the second rising ``clk_cfg`` edge after the assertion the register
+  can hold old and cleared bits together. A row whose output start lies in
+  a ``clk_core`` cycle from the one in which ``rst_cfg_n`` falls to the one
+  that ends at that second edge may be blanked or not (still whole). Rows
+  whose output start comes later, until the register is written again, are
+  not blanked. A row
   whose output start came before keeps its decision, on every beat that
   leaves after the reset too.
 * ``rst_core_n`` alone leaves the register unchanged. It empties the output
