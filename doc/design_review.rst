@@ -192,3 +192,84 @@ Second review
        nothing until the controller's ``fill_idle`` is high.
      - top ``test=core_reset`` (the memory model keeps sending the old
        response)
+
+Review of the blanking change
+-----------------------------
+
+The detection blanking sector of release 1.1 changes the architecture, so
+its plan was reviewed the same way before the patch was written. Bench runs
+here are those of the changed top's bench, which runs on the patched RTL and
+on the netlists in sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R11
+     - Sector 100 to 140. Row 99's last beat waits at the port with
+       ``conv_ready`` low while row 100's beat 0 enters the output buffer's
+       second entry. A flag that masks the port's output clears the waiting
+       beat of row 99, which lies outside the sector, and so changes data
+       under valid. At the sector's end row 140's last beat gets its bits
+       back. A flag set before the buffer is set only after beat 0 has gone
+       in.
+     - serious
+     - The row is decided in the cycle in which the buffer takes its beat
+       0 (the output start). Beat 0 is masked by the compare at the
+       buffer's input and beats 1 to 255 by a flag loaded in that cycle, so
+       each beat enters the buffer with its own detect bits.
+     - top ``test=blank_sector`` (``conv_ready`` held low across both
+       edges of a sector, every beat checked); ``test=blank_timing``
+   * - R12
+     - The ``clk_cfg`` leaves stand at the kit's fanout limit of 8 with
+       about 7 free places in all, so 23 new registers on the nearest leaf
+       give it up to 31 loads. A register written through the staging
+       clock gate keeps the gate's old enable if only its own cones are
+       copied, and 0x34 is then never written.
+     - serious
+     - The new registers get three leaves of their own on the nearest
+       ``clk_cfg`` parent net with room, at most eight registers each,
+       listed under ``except`` in ``[frozen]``. The register has no clock
+       gate: its write is a select at each D input, built in the patch.
+     - sign-off ``clocks``, ``electrical`` and ``[frozen]`` ``clock_tree``
+       on the changed layout; top ``test=blank_sector`` writes and reads
+       0x34 on the netlists
+   * - R13
+     - Copying the fan-in cones of ``cfg_rdata`` bits 0 to 10 and sweeping
+       the old ones adds about 160 cells and removes about 145. With the
+       new function and the drivers of the 2 mm nets the count reaches 500
+       to 550 against a target of about 450, before hold.
+     - serious
+     - Only the compare is copied from the new netlist. The write select,
+       the detect mask and one shared decode of 0x34, ORed into the D input
+       of each read-data register that the new register drives, are built
+       by hand, and equivalence with the new netlist proves the whole.
+     - own check of the changed cells and sign-off ``frozen`` and ``equiv``
+       on the changed layout
+   * - R14
+     - ``ROW_STATUS`` shows row 100 at t0 and ``rst_cfg_n`` asserts at
+       t0+5. By the rule of "a row that has started", row 100 keeps its
+       blanking, but its beat 0 reaches the output buffer at t0+30 or later
+       and is decided from the cleared register.
+     - minor
+     - The rule names the output start, and the interface states that
+       ``ROW_STATUS`` does not mark it.
+     - top ``test=blank_reset`` (``rst_cfg_n`` while ``ROW_STATUS``
+       already shows the row after the one waiting at the port)
+   * - R15
+     - The synchronized configuration reset asserts between ``clk_cfg``
+       edges, so at the next edge some bits of the register clear and
+       others keep. With ``FIRST_ROW`` 100 and ``ENABLE`` kept and
+       ``LAST_ROW`` cleared the sector reads 100 to 0, and a row decided
+       then is blanked by neither value.
+     - minor
+     - The interface states that a row whose output start lies between the
+       assertion and the second ``clk_cfg`` edge after it may be blanked or
+       not, whole in either case.
+     - the interface's statement; top ``test=blank_reset`` (configuration
+       resets aimed at output starts with the sector enabled)

@@ -1,6 +1,6 @@
 diff -ruN a/design.json b/design.json
---- a/design.json	2026-12-22 00:36:29.302983453 +0000
-+++ b/design.json	2026-12-22 00:36:29.307519142 +0000
+--- a/design.json	2026-12-22 00:47:37.113882416 +0000
++++ b/design.json	2026-12-22 00:47:37.140699803 +0000
 @@ -60,7 +60,10 @@
        "+test=cfg_reset",
        "+test=heading_back",
@@ -14,8 +14,8 @@ diff -ruN a/design.json b/design.json
    },
    "spec": "doc/interface.rst",
 diff -ruN a/tb/psc_reference_pkg.sv b/tb/psc_reference_pkg.sv
---- a/tb/psc_reference_pkg.sv	2026-12-22 00:36:29.298003892 +0000
-+++ b/tb/psc_reference_pkg.sv	2026-12-22 00:36:29.307185477 +0000
+--- a/tb/psc_reference_pkg.sv	2026-12-22 00:47:37.105147773 +0000
++++ b/tb/psc_reference_pkg.sv	2026-12-22 00:47:37.790388223 +0000
 @@ -178,6 +178,11 @@
      detect = hit;
    endfunction
@@ -28,13 +28,15 @@ diff -ruN a/tb/psc_reference_pkg.sv b/tb/psc_reference_pkg.sv
    // GOLDEN VECTORS
    function automatic int open_cases(input string name, output int handle);
      handle = $fopen({"tests/cases/", name}, "r");
-@@ -364,6 +369,46 @@
+@@ -364,6 +369,51 @@
        errors++;
      end
      return errors;
 +  endfunction
 +
 +  // Only the top has the sector, so the partition's bench leaves these vectors out.
++  localparam string BLANKING_CASES = "build/sector_blanking/tests/cases/blanking.txt";
++
 +  function automatic int check_blankings();
 +    int handle;
 +    int errors;
@@ -44,9 +46,12 @@ diff -ruN a/tb/psc_reference_pkg.sv b/tb/psc_reference_pkg.sv
 +    int fields;
 +    int first_row, last_row, enable, row, blanked_e;
 +
-+    errors = open_cases("blanking.txt", handle);
-+    if (errors != 0)
-+      return errors;
++    // The vectors come with the patch set, so they are read from its copy of the sources.
++    handle = $fopen(BLANKING_CASES, "r");
++    if (handle == 0) begin
++      $display("CASES cannot open %s", BLANKING_CASES);
++      return 1;
++    end
 +    cases = 0;
 +    line_number = 0;
 +    while ($fgets(line, handle) > 0) begin
@@ -76,8 +81,8 @@ diff -ruN a/tb/psc_reference_pkg.sv b/tb/psc_reference_pkg.sv
  
    function automatic int check_cases();
 diff -ruN a/tb/scan_correlator_tb.sv b/tb/scan_correlator_tb.sv
---- a/tb/scan_correlator_tb.sv	2026-12-22 00:36:29.300841061 +0000
-+++ b/tb/scan_correlator_tb.sv	2026-12-22 00:36:29.306993608 +0000
+--- a/tb/scan_correlator_tb.sv	2026-12-22 00:47:37.113415743 +0000
++++ b/tb/scan_correlator_tb.sv	2026-12-22 00:47:37.141392667 +0000
 @@ -19,7 +19,9 @@
    localparam logic [7:0] ADDRESS_MISS_COUNT = 8'h28;
    localparam logic [7:0] ADDRESS_ROW_COUNT = 8'h2c;
