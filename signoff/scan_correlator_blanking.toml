@@ -114,7 +114,7 @@ rcx = "$kit_update/rcx_min.rules"
 [frozen]
 start = "build/scan_correlator_eco/final/final.def"
 keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["blanking_clk_*_leaf_*", "blanking_clk_*_delay_*", "u_config_registers.blank_*", "u_output_merge.blank_row*"]
+except = ["blanking_clk_*_leaf_*", "u_config_registers.blank_*", "u_output_merge.blank_row*"]
 reason = "the blanking change adds its patch to the signed-off layout, which keeps its pins, placement and clock tree for chip integration. The exceptions are the patch's own registers, which are new sinks of clk_cfg and clk_core, and the leaf buffers (and any delay buffer ahead of them) that clock them, because the existing leaves are full at the kit's fanout limit of 8 or too slow for one more load"
 
 # CHANGE TARGETS

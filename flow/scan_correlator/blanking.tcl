@@ -466,12 +466,32 @@ close $channel
 # every repair pass resizes all that it may touch, which the count of changed cells cannot afford.
 set eco_hold_margin 0.02
 set eco_setup_margin 0.05
+proc lock_cells {names} {
+  set locked {}
+  foreach name $names {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst ne "NULL" && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  return $locked
+}
+
+proc unlock_cells {insts} {
+  foreach inst $insts {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# Repair legalizes as it goes, so the start cells are locked in place as well as left untouched.
 foreach name $start_cells {
   set inst [$block findInst $name]
   if {$inst ne "NULL"} {
     $inst setDoNotTouch 1
   }
 }
+set locked [lock_cells $start_cells]
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {$net ne "NULL" && [llength [$net getITerms]] == 1} {
@@ -493,6 +513,7 @@ set_input_delay {*}[at_mean_arrival clk_core] -min -$flat_input_offset -add_dela
 repair_timing -hold -hold_margin $eco_hold_margin
 read_constraints
 place_changed_cells $before
+unlock_cells $locked
 check_placement
 foreach name $start_cells {
   set inst [$block findInst $name]
@@ -512,18 +533,9 @@ puts "ECO: [llength $changed_cells] cells changed, [llength $changed] nets to ro
 global_route -end_incremental -congestion_report_file $folder/congestion.rpt
 
 # Diodes go beside the pins that need them, and only new cells may move for them.
-set locked {}
-foreach name $start_cells {
-  set inst [$block findInst $name]
-  if {$inst ne "NULL" && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
+set locked [lock_cells $start_cells]
 repair_antennas $diode_cell -ratio_margin $antenna_margin
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
+unlock_cells $locked
 check_placement
 detailed_route -output_drc $folder/drc.rpt -bottom_routing_layer Metal1 -top_routing_layer $max_routing_layer \
   -verbose 1
