@@ -112,8 +112,9 @@ test: model-test $(addprefix function-,$(LEVELS)) blanking-model-test function-s
 BLANKING_PATCHES := $(sort $(wildcard eco/sector_blanking/*.patch))
 BLANKING_COPY = build/sector_blanking
 BLANKING_DESIGN = $(BLANKING_COPY)/design.json
-BLANKING_FROZEN := $(RTL_scan_correlator) $(sort $(wildcard model/*.py tb/*.sv tests/cases/*.txt)) design.json
-RTL_scan_correlator_blanking = $(addprefix $(BLANKING_COPY)/,$(RTL_scan_correlator))
+BLANKING_RTL := $(call design_files,design.json)
+BLANKING_FROZEN := $(BLANKING_RTL) $(sort $(wildcard model/*.py tb/*.sv tests/cases/*.txt)) design.json
+RTL_scan_correlator_blanking = $(addprefix $(BLANKING_COPY)/,$(BLANKING_RTL))
 
 $(BLANKING_COPY)/inputs.sha256: FORCE
 	$(call stamp,$(BLANKING_PATCHES) $(BLANKING_FROZEN),)

@@ -219,10 +219,10 @@ eco-views-segment_correlator: $(ECO_BLOCK_DIR)/segment_correlator.lef
 # against that database's netlist, and the stage applies it with the updated kit and the partition's ECO views.
 BLANKING_BUILD := $(BUILD)/scan_correlator_blanking
 BLANKING_START := $(BUILD)/scan_correlator_eco/final
-BLANKING_NETLIST ?= $(BLANKING_BUILD)/synth/synth.v
+BLANKING_NEW_NETLIST ?= $(BLANKING_BUILD)/synth/synth.v
 BLANKING_LIBERTY = $(KIT_UPDATE)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 
-inputs_blanking_patch = flow/scan_correlator/blanking_patch.py $(BLANKING_NETLIST) $(BLANKING_START)/final.v \
+inputs_blanking_patch = flow/scan_correlator/blanking_patch.py $(BLANKING_NEW_NETLIST) $(BLANKING_START)/final.v \
   $(KIT_UPDATE)/summary.txt
 inputs_blanking = $(FLOW_LIB) flow/lib/kit_update.tcl flow/lib/clock.tcl $(SCAN_LIB) flow/scan_correlator/setup.tcl \
   flow/scan_correlator/blanking.tcl $(SDC_scan_correlator) $(BLANKING_START)/final.odb $(KIT_UPDATE)/summary.txt \
@@ -234,7 +234,7 @@ $(BLANKING_BUILD)/patch/inputs.sha: $(filter $(BUILD)/%,$(inputs_blanking_patch)
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(BLANKING_BUILD)/patch/patch.tcl: $(BLANKING_BUILD)/patch/inputs.sha
-	$(PYTHON) flow/scan_correlator/blanking_patch.py patch --old $(BLANKING_START)/final.v --new $(BLANKING_NETLIST) \
+	$(PYTHON) flow/scan_correlator/blanking_patch.py patch --old $(BLANKING_START)/final.v --new $(BLANKING_NEW_NETLIST) \
 	  --liberty $(BLANKING_LIBERTY) --output $@ | tee $(@D)/patch.log
 
 $(BLANKING_BUILD)/eco/inputs.sha: $(filter $(BUILD)/%,$(inputs_blanking)) FORCE

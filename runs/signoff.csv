@@ -13,6 +13,22 @@ scan_correlator,setup_slack_ns,0.560842
 scan_correlator,synth_cells,17045
 scan_correlator,timed_endpoints,17559
 scan_correlator,wire_length_um,2.31339e+06
+scan_correlator_blanking,bench_throughput,1
+scan_correlator_blanking,cell_area_um2,418177
+scan_correlator_blanking,core_area_um2,8.5264e+06
+scan_correlator_blanking,die_area_um2,8.62255e+06
+scan_correlator_blanking,eco_changed_pct,1.39593
+scan_correlator_blanking,eco_nets_rerouted,607
+scan_correlator_blanking,excepted_endpoints,1666
+scan_correlator_blanking,exceptions,9
+scan_correlator_blanking,hold_slack_ns,0.073289
+scan_correlator_blanking,max_delays_ns,8
+scan_correlator_blanking,period_ns,8.695
+scan_correlator_blanking,power_mw,108.156
+scan_correlator_blanking,setup_slack_ns,0.211194
+scan_correlator_blanking,synth_cells,17380
+scan_correlator_blanking,timed_endpoints,17657
+scan_correlator_blanking,wire_length_um,2.39529e+06
 scan_correlator_eco,bench_throughput,1
 scan_correlator_eco,cell_area_um2,413144
 scan_correlator_eco,core_area_um2,8.5264e+06
