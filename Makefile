@@ -142,11 +142,12 @@ blanking-sources: $(BLANKING_DESIGN)
 synth-scan_correlator_blanking: build/scan_correlator_blanking/synth/synth.v
 	@grep -E '^(cells|registers|area|worst slack)' $(<D)/results.txt | sed 's/^/scan_correlator_blanking: /'
 
-# The patched model's unit tests, and the design, bench, mutant and coverage checks of the changed top.
+# The patched model's unit tests, and the design, bench, mutant and coverage checks of the changed top. Its
+# configuration names the updated kit's corners, so the kit update is written first.
 blanking-model-test: $(BLANKING_DESIGN)
 	cd $(BLANKING_COPY) && python3 -m unittest discover -s model
 
-function-scan_correlator_blanking: $(BLANKING_DESIGN)
+function-scan_correlator_blanking: $(BLANKING_DESIGN) kit-update
 	signoff run signoff/scan_correlator_blanking.toml --only lock,design,bench,mutants,coverage \
 	  --out build/ci/function_scan_correlator_blanking -j $(THREADS)
 
