@@ -15,7 +15,8 @@ the ECO for the kit's late update, and our own checks on the two levels
 together pass too. Every figure below comes from the release run (the run
 record *Release 1.0*), whose figures for the original layouts equal those of
 the earlier records, unless a row names another run. The ECO is covered at
-the end.
+the end, and after it release 1.1, which adds a detection blanking sector to
+the top of the ECO by a functional ECO (the run record *Release 1.1*).
 
 Outline and pins
 ----------------
@@ -426,3 +427,85 @@ The worst setup path after the ECO is the shift-mode bound on the reset
 tree from ``rst_core_n``, which crosses the spine and lost 0.32 ns to the
 heavier wires. The block's own ``clk_core`` insertion grew by 0.2 ns, which
 the chip's tree should allow for when it moves to the updated kit.
+
+Release 1.1: detection blanking sector
+--------------------------------------
+
+Release 1.1 is the top after the kit update with a sector of azimuth in
+which the block reports no detection (the interface specification, section
+Detection blanking sector). It was made as a functional ECO on the routed
+database of the kit-update ECO, and the partition is the kit-update ECO's.
+The outline, the pins and their order, the clocks, the port budgets and
+every cell of the ECO's layout stay as they were. 322 cells were added, 1.42%
+of the top's (the run record *Detection blanking sector by functional ECO*).
+
+At the ports and registers the change adds the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.0
+     - release 1.1
+   * - ``ID`` (0x00)
+     - 0x50534331
+     - 0x50534332
+   * - ``BLANK_SECTOR`` (0x34)
+     - reads 0, ignores writes
+     - ``FIRST_ROW`` [10:0], ``LAST_ROW`` [26:16], ``ENABLE`` [31], reset
+       to 0 by ``rst_cfg_n``
+   * - ``conv_data`` bits 8, 17, 26, 35
+     - the four detect bits
+     - 0 on every beat of a blanked row, decided at the row's output start
+   * - ``cfg_wdata[26:24]`` and ``[31]``
+     - not read
+     - read by ``BLANK_SECTOR``, each through a buffer of its own
+   * - scan chains 16 and 22
+     - 217 and 528 flops
+     - 240 and 529 flops, the new ``clk_cfg`` and ``clk_core`` registers
+
+Software tells the releases apart by ``ID``. The sector applies without
+``COMMIT`` and is not copied at row 2032. A blanked row's averages, its
+writeback words and its state in memory are those of the same row not
+blanked, so the controller and the next turn see no difference.
+
+The hand-off views of release 1.1 are in
+``build/handoff/scan_correlator_blanking/`` (GDS, LEF, Liberty at the three
+corners, netlist, SPEF and SDC of both modes), timed and extracted with the
+updated kit over the partition's ECO views in
+``build/handoff/segment_correlator_eco/``. The LEF equals the ECO's but
+for the antenna figures of the four write-data pins that are now read, and
+the Liberty views carry their new setup and hold arcs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - kit-update ECO
+     - release 1.1
+   * - setup slack, slow corner, ``func`` / ``shift``
+     - +0.895 / +0.238 ns
+     - +0.329 / +0.211 ns
+   * - hold slack, fast corner
+     - +0.067 ns
+     - +0.073 ns
+   * - flat timing, worst setup and hold
+     - +0.170 ns, +0.065 ns
+     - +0.172 ns, +0.065 ns
+   * - ``clk_core`` insertion and skew, flat
+     - 4.035 ns, 0.391 ns
+     - 4.058 ns, 0.394 ns
+   * - hold-fix cells, share of cell area
+     - 1.69%
+     - 1.67%
+   * - static IR drop, top and added
+     - 0.49 mV, 0.90 mV
+     - 0.49 mV, 0.90 mV
+   * - power on the bench workload
+     - 107.9 mW
+     - 108.2 mW
+
+The worst functional path of release 1.1 is new, from the converter's row
+pointer through the compare and the detect mask into the scan-converter
+output buffer, +0.329 ns at the slow corner. Port budgets are unchanged.
+
