@@ -204,6 +204,26 @@ cells were locked through it. The mutant draw held one mutant of the new
 logic (in the compare, caught) and the known survivor #103 of the
 partition's scheduler. Coverage is 99.7% of lines and 99.3% of branches.
 
+Own checks
+----------
+
+``make -k blanking-own-checks`` passed on the changed top: no banned cell,
+322 cells changed (1.42%, at most 2%; 757 and 3.39% from release 1.0),
+macros, die and 432 pins unchanged, hold-fix cells 1.67% of cell area, the
+summed drop 0.90 mV (VDD) and 0.80 mV (VSS), flat timing met in both modes
+at both corners with 42 unannotated drivers, none with a load, flat
+``clk_core`` insertion 4.058 ns and skew 0.394 ns, scan shift through all
+24 chains (240 flops in chain 16), and no control output unknown after
+reset in the patched RTL and the new netlist.
+
+The checks that are new here were each seen to fail once on a bad input:
+the change count on a copy of the kit-update ECO's DEF with 460 cells moved
+by one site and one buffer resized (461 cells, 2.03%, FAIL), and flat
+timing on a copy of the release parasitics with the net of
+``cfg_araddr[0]`` taken out (one driver with a load unannotated, FAIL at
+every corner and mode), and with one partition net taken out (four such
+drivers, one in each copy, FAIL).
+
 Not checked
 -----------
 
