@@ -14,11 +14,11 @@ scan_correlator,synth_cells,17045
 scan_correlator,timed_endpoints,17559
 scan_correlator,wire_length_um,2.31339e+06
 scan_correlator_blanking,bench_throughput,1
-scan_correlator_blanking,cell_area_um2,418139
+scan_correlator_blanking,cell_area_um2,418177
 scan_correlator_blanking,core_area_um2,8.5264e+06
 scan_correlator_blanking,die_area_um2,8.62255e+06
-scan_correlator_blanking,eco_changed_pct,1.366
-scan_correlator_blanking,eco_nets_rerouted,610
+scan_correlator_blanking,eco_changed_pct,1.39593
+scan_correlator_blanking,eco_nets_rerouted,607
 scan_correlator_blanking,excepted_endpoints,1666
 scan_correlator_blanking,exceptions,9
 scan_correlator_blanking,hold_slack_ns,0.073289

@@ -255,8 +255,9 @@ foreach inst $patch_insts {
 
 # CLOCKS
 # The leaves are full at the kit's fanout limit, or near it, so the new registers of each clock get leaves of their
-# own, each with at most eight of them, on the parent net nearest to them that has room, and are then balanced to
-# their clock's mean arrival at the fast corner, where hold against the other registers binds.
+# own, each with at most eight of them, on the parent net nearest to them that has room. If they then come early
+# against the mean arrival of their clock, a delay buffer goes ahead of the new leaves. Leaves that come late stay on
+# their parent: moved up the tree, their load slowed the registers already on the level above by up to 0.2 ns.
 proc clock_leaf_nets {clock} {
   set leaves [dict create]
   foreach pin [get_pins [all_registers -clock $clock -edge_triggered -clock_pins]] {
@@ -373,27 +374,10 @@ proc mean_of_pins {clock pins corner} {
   return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
 }
 
-# Leaves that come late against the clock's mean move up the tree, one buffer level at a time, while the level
-# above has room. Leaves that come early then get delay buffers.
 set delay_stages 0
 dict for {clock insts} $by_clock {
   set pins [lmap inst $insts { format %s/CLK [$inst getName] }]
   set target [mean_clock_arrival $clock $fast_corner]
-  set leaves [dict get $leaf_cells $clock]
-  while {[mean_of_pins $clock $pins $fast_corner] - $target > $clock_balance_tolerance} {
-    set parent [[[lindex $leaves 0] findITerm A] getNet]
-    set driver [net_driver_inst $parent]
-    if {$driver eq "" || ![is_buffer [$driver getMaster]]} break
-    set above [[$driver findITerm A] getNet]
-    if {![free_clock_net $above $clock]
-        || [llength [$above getITerms]] - 1 + [llength $leaves] > $clock_cluster_size} break
-    foreach leaf $leaves {
-      [$leaf findITerm A] disconnect
-      [$leaf findITerm A] connect $above
-    }
-    estimate_parasitics -placement
-    puts "ECO: $clock leaves moved up to [$above getName]"
-  }
   set stages 0
   while {$target - [mean_of_pins $clock $pins $fast_corner] > $clock_balance_tolerance} {
     incr stages
