@@ -96,7 +96,16 @@ along the 2 mm between the registers and the output merge under the
      - 1.593 / 3.574 ns
      - 1.507 / 3.392 ns
 
-The new registers come late, so no delay buffer was needed. A first try hung
+The new registers come late, so no delay buffer was needed, and they stay
+within 0.23 ns of their clock's mean at every corner, inside the 0.3 ns that
+sign-off's ``clocks`` check allows at port registers. A version of the
+stage that moved late leaves up the tree while the level above had room put
+the ``clk_cfg`` leaves two levels up, on ``clknet_2_0_0_clk_cfg``, and
+brought the new registers' mean within 0.02 ns of the clock's. But their
+load slowed the existing ``clk_cfg`` registers below that net: their flat
+latency spread from 3.83 to 3.89 ns before to 3.66 to 4.08 ns, the flat skew
+rose to 0.422 ns, and hold at the fast corner fell to +0.037 ns in sign-off.
+That version was dropped. A first try hung
 the row flag on the nearest ``clk_core`` leaf with room, which gave that
 leaf 8 loads and a clock slew of 170 ps at typical (8 pins over the 150 ps
 limit in sign-off's ``clocks``), hence the leaf of its own.
