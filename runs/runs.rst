@@ -238,11 +238,21 @@ Runs
      - 0
      - 0
      - 8,622,551 die
+   * - ``010-blanking-change``
+     - scan_correlator blanking change
+     - ECO stage and sign-off
+     - +0.211
+     - 0
+     - +0.073
+     - 0
+     - 0
+     - 8,622,551 die
 
 The pictures in this folder are written by ``flow/lib/picture.tcl``
 (``make picture-LEVEL`` after placement, and with ``FLOW_PICTURE_STAGE=final``
 on the routed DEF), then reduced with ImageMagick (``convert -resize 700x
 -colors 64``, 1000 pixels wide for the top). The ECO pictures come from the
-same script with ``FLOW_BUILD=build/LEVEL_eco``. The sign-off excerpts
-``*_signoff.txt`` are the check lines of each configuration's whole run in
-the release run.
+same script with ``FLOW_BUILD=build/LEVEL_eco``, and the picture of the top
+of release 1.1 with ``FLOW_BUILD=build/scan_correlator_blanking``. The
+sign-off excerpts ``*_signoff.txt`` are the check lines of each
+configuration's whole run in the release run.
