@@ -237,8 +237,10 @@ Not checked
 -----------
 
 * The top's DRC ran with the kit's main rules only, as for the other top
-  configurations. The extra rules and the stricter antenna deck were not
-  run on this GDS.
+  configurations. The extra rules were not run on this GDS. The stricter
+  antenna deck of the record *The top's GDS under the kit's full DRC rules*
+  was, on the GDS with SHA-256 beginning c5ea739a, and found no marker in
+  any of its rules (22 minutes).
 * The bench has no run with ``rst_det_n`` alone and the sector enabled, and
   the blanking runs measure no latency (the workload's throughput is
   1.000, as in release 1.0).
