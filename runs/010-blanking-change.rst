@@ -236,11 +236,14 @@ drivers, one in each copy, FAIL).
 Not checked
 -----------
 
-* The top's DRC ran with the kit's main rules only, as for the other top
-  configurations. The extra rules were not run on this GDS. The stricter
-  antenna deck of the record *The top's GDS under the kit's full DRC rules*
-  was, on the GDS with SHA-256 beginning c5ea739a, and found no marker in
-  any of its rules (22 minutes).
+* The configuration's DRC runs the kit's main rules, as for the other top
+  configurations. On the same GDS (SHA-256 beginning c5ea739a) the extra
+  rules and the stricter antenna deck ran by themselves, as in the record
+  *The top's GDS under the kit's full DRC rules*: sign-off's DRC from a copy
+  of the configuration without ``[decks]`` passed (``PASS drc 3 of 3 items
+  passed, 3731 s``, the partitions as black boxes passed in their own
+  runs), and the stricter antenna deck found no marker in any of its rules
+  (22 minutes). The kit's own DRC script was not run over the flat GDS.
 * The bench has no run with ``rst_det_n`` alone and the sector enabled, and
   the blanking runs measure no latency (the workload's throughput is
   1.000, as in release 1.0).
