@@ -10,8 +10,8 @@ applies to a copy under ``build/``, and the layout change is the scripted
 stage ``flow/scan_correlator/blanking.tcl``. The partition is unchanged.
 The figures come from the stage and the whole sign-off run of
 ``scan_correlator_blanking`` in the working build at commit 2c8793f, whose
-layout the release run of the record *Release 1.1* rebuilt from a clean
-checkout.
+layout the release run of the record *Release 1.1* rebuilt byte for byte
+from a clean checkout, with the same figures.
 
 The patch
 ---------

@@ -247,6 +247,15 @@ Runs
      - 0
      - 0
      - 8,622,551 die
+   * - ``011-release-1.1``
+     - scan_correlator blanking change
+     - release sign-off
+     - +0.211
+     - 0
+     - +0.073
+     - 0
+     - 0
+     - 8,622,551 die
 
 The pictures in this folder are written by ``flow/lib/picture.tcl``
 (``make picture-LEVEL`` after placement, and with ``FLOW_PICTURE_STAGE=final``
@@ -255,4 +264,5 @@ on the routed DEF), then reduced with ImageMagick (``convert -resize 700x
 same script with ``FLOW_BUILD=build/LEVEL_eco``, and the picture of the top
 of release 1.1 with ``FLOW_BUILD=build/scan_correlator_blanking``. The
 sign-off excerpts ``*_signoff.txt`` are the check lines of each
-configuration's whole run in the release run.
+configuration's whole run in the release run (release 1.0 for the four
+configurations it had, release 1.1 for the changed top).
