@@ -3,8 +3,13 @@ set sources [lrange $argv 2 end]
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 
 # LIBRARIES
-# The standard cells come first because the first library sets the units.
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+# The standard cells come first because the first library sets the units. SYNTH_CELL_LIBERTY names another view of
+# them, such as the updated kit's, which the 125 MHz grade reads.
+set cell_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+if {[info exists ::env(SYNTH_CELL_LIBERTY)] && $::env(SYNTH_CELL_LIBERTY) ne ""} {
+    set cell_liberty $::env(SYNTH_CELL_LIBERTY)
+}
+read_liberty $cell_liberty
 foreach macro {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist} {
     read_liberty $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
 }
