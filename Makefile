@@ -12,6 +12,7 @@ all: $(addprefix synth-,$(LEVELS))
 
 include tools/tools.mk
 -include flow/flow.mk
+-include flow/grade.mk
 include flow/handoff.mk
 include scripts/checks.mk
 
@@ -104,7 +105,7 @@ ci-equiv: place-segment_correlator
 	$(MAKE) equiv-segment_correlator NETLIST=build/segment_correlator/place/segment_correlator.v
 
 test: model-test $(addprefix function-,$(LEVELS)) blanking-model-test function-scan_correlator_blanking ci-synth \
-  ci-place ci-equiv
+  ci-place ci-equiv ci-grade
 
 # RELEASE 1.1: DETECTION BLANKING
 # The change's patches apply to a copy of the frozen sources, and the copy's design description names the copied
@@ -153,27 +154,96 @@ function-scan_correlator_blanking: $(BLANKING_DESIGN) kit-update
 
 .PHONY: blanking-sources synth-scan_correlator_blanking blanking-model-test function-scan_correlator_blanking
 
+# RELEASE 1.2: SPEED GRADE 125 MHZ
+# The grade synthesizes both levels again from the release 1.1 sources, the partition's frozen RTL and the top of the
+# blanking copy, at the grade's period on the updated kit. Its design descriptions are the released ones with the
+# grade's clocks, and each bench run takes the grade's period.
+GRADE_PERIOD_NS ?= 8.0
+GRADE_LIBERTY = $(KIT_UPDATE)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+RTL_segment_correlator_125 = $(RTL_segment_correlator)
+RTL_scan_correlator_125 = $(RTL_scan_correlator_blanking)
+GRADE_DESIGN_SOURCE_segment_correlator = $(DESIGN_segment_correlator)
+GRADE_DESIGN_SOURCE_scan_correlator = $(BLANKING_DESIGN)
+GRADE_SYNTH = build/segment_correlator_125/synth/synth.v build/scan_correlator_125/synth/synth.v
+
+build/%_125/design.json: $$(GRADE_DESIGN_SOURCE_$$*) scripts/grade_design.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/grade_design.py --source $< --period $(GRADE_PERIOD_NS) --output $@
+
+$(GRADE_SYNTH:%/synth.v=%/inputs.sha256): build/%_125/synth/inputs.sha256: build/%_125/design.json \
+  $(KIT_UPDATE)/summary.txt FORCE
+	$(call stamp,$(RTL_$*_125) constraints/$*.sdc $(SYNTHESIS_FILES) $(GRADE_LIBERTY),$(SYNTHESIS_VERSION) \
+	  $(BLACKBOXES_$*) CORE_PERIOD_NS=$(GRADE_PERIOD_NS))
+
+$(GRADE_SYNTH): build/%_125/synth/synth.v: build/%_125/synth/inputs.sha256
+	rm -rf $(@D)/stages
+	CORE_PERIOD_NS=$(GRADE_PERIOD_NS) SYNTH_CELL_LIBERTY=$(GRADE_LIBERTY) SYNTH_BLACKBOXES='$(BLACKBOXES_$*)' \
+	  $(SYNTHESIS) $* $(@D) $(RTL_$*_125) >$(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	grep -E '^(Warning|Error)' $(@D)/synth.log || true
+
+synth-%_125: build/%_125/synth/synth.v
+	@grep -E '^(cells|registers|area|worst slack)' $(<D)/results.txt | sed 's/^/$*_125: /'
+
+# The grade's partition is judged early on its netlist, as the released top is.
+early-segment_correlator_125: build/segment_correlator_125/synth/synth.v
+	signoff run signoff/segment_correlator_125.toml --early $< --out build/synth/early_segment_correlator_125 \
+	  -j $(THREADS)
+
+function-%_125: build/%_125/design.json kit-update
+	signoff run signoff/$*_125.toml --only lock,design,bench,mutants,coverage --out build/ci/function_$*_125 \
+	  -j $(THREADS)
+
+# The grade's design descriptions, which CI checks with its partition's early run.
+design-%_125: build/%_125/design.json kit-update
+	signoff run signoff/$*_125.toml --only lock,design --out build/ci/design_$*_125 -j $(THREADS)
+
+ci-grade: early-segment_correlator_125 design-segment_correlator_125 design-scan_correlator_125
+
+.PHONY: early-segment_correlator_125 ci-grade
+
 # SIGN-OFF
-# Every level from its sources to GDS, the partition first because the top's run needs the partition's verdict on
-# the same GDS, then the kit-update ECO of both levels on their routed databases, the blanking change of release
-# 1.1 on the top's ECO database, the project's own checks on every layout, and the hand-off views. Every step
-# runs, and the target fails if any of them failed.
-signoff: final-segment_correlator views-segment_correlator final-scan_correlator
+# Every layout is built first: each level from its sources to GDS, the kit-update ECO of both levels on their routed
+# databases, the blanking change of release 1.1 on the top's ECO database, and the 125 MHz grade of both levels,
+# whose top takes its pins from release 1.1. The sign-off runs then go in two streams side by side, the levels built
+# from sources in one and the changes on routed databases in the other, each partition ahead of its top because
+# the top's run needs the partition's verdict on the same GDS. The released layouts are compared with release 1.1's,
+# and the project's own checks and the hand-off views follow. Every step runs, and the target fails if any of them
+# failed.
+SIGNOFF_STREAM_JOBS = 7                 # checks of each of the two runs side by side
+SIGNOFF_LAYOUTS = final-segment_correlator views-segment_correlator final-scan_correlator eco-segment_correlator \
+  eco-views-segment_correlator eco-scan_correlator blanking-scan_correlator views-segment_correlator_125 \
+  build/segment_correlator_125/final/final.gds build/scan_correlator_125/final/final.gds
+
+signoff-levels:
 	status=0; \
-	signoff run signoff/segment_correlator.toml -j $(SIGNOFF_JOBS) || status=1; \
-	signoff run signoff/scan_correlator.toml -j $(SIGNOFF_JOBS) || status=1; \
-	$(MAKE) eco-segment_correlator eco-views-segment_correlator eco-scan_correlator || status=1; \
-	signoff run signoff/segment_correlator_eco.toml -j $(SIGNOFF_JOBS) || status=1; \
-	signoff run signoff/scan_correlator_eco.toml -j $(SIGNOFF_JOBS) || status=1; \
-	$(MAKE) blanking-scan_correlator || status=1; \
-	signoff run signoff/scan_correlator_blanking.toml -j $(SIGNOFF_JOBS) || status=1; \
+	for name in segment_correlator scan_correlator segment_correlator_125 scan_correlator_125; do \
+	  signoff run signoff/$$name.toml -j $(SIGNOFF_STREAM_JOBS) || status=1; \
+	done; \
+	exit $$status
+
+signoff-changes:
+	status=0; \
+	for name in segment_correlator_eco scan_correlator_eco scan_correlator_blanking; do \
+	  signoff run signoff/$$name.toml -j $(SIGNOFF_STREAM_JOBS) || status=1; \
+	done; \
+	exit $$status
+
+# The final DEF and GDS of every released configuration, byte for byte as release 1.1 built them.
+check-release-layouts:
+	sha256sum --check runs/release_1.1.sha256
+
+signoff: $(SIGNOFF_LAYOUTS)
+	status=0; \
+	$(MAKE) --no-print-directory -j 2 -k signoff-levels signoff-changes || status=1; \
+	$(MAKE) check-release-layouts || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	$(MAKE) -k eco-own-checks || status=1; \
 	$(MAKE) -k blanking-own-checks || status=1; \
+	$(MAKE) -k grade-own-checks || status=1; \
 	$(MAKE) handoff || status=1; \
 	exit $$status
 
 clean-synth:
 	rm -rf $(foreach level,$(LEVELS),build/$(level)/synth build/$(level)/equivalence) build/synth/early_*
 
-.PHONY: all test model-test ci-synth ci-equiv signoff clean-synth
+.PHONY: all test model-test ci-synth ci-equiv signoff signoff-levels signoff-changes check-release-layouts clean-synth

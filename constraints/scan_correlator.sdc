@@ -9,8 +9,13 @@ set shift [expr {$timing_mode eq "shift"}]
 
 # CLOCKS
 # clk_cfg is clk_core divided by two outside the block with rising edges aligned, so the two are timed together.
-set core_period [expr {$shift ? 40.0 : 8.695}]
-set cfg_period [expr {$shift ? 40.0 : 17.39}]
+# The speed grade sets CORE_PERIOD_NS, as a Tcl or environment variable, and clk_cfg follows it at twice the period.
+# The 115 MHz grade leaves it unset.
+set functional_period 8.695
+if {[info exists ::env(CORE_PERIOD_NS)]} { set functional_period $::env(CORE_PERIOD_NS) }
+if {[info exists ::CORE_PERIOD_NS]} { set functional_period $::CORE_PERIOD_NS }
+set core_period [expr {$shift ? 40.0 : $functional_period}]
+set cfg_period [expr {$shift ? 40.0 : 2 * $functional_period}]
 set det_period [expr {$shift ? 40.0 : 12.5}]
 create_clock -name clk_core -period $core_period [get_ports clk_core]
 create_clock -name clk_cfg -period $cfg_period [get_ports clk_cfg]

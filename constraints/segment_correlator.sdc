@@ -8,7 +8,11 @@ if {$timing_mode ni {func shift}} {
 set shift [expr {$timing_mode eq "shift"}]
 
 # CLOCKS
-set core_period [expr {$shift ? 40.0 : 8.695}]
+# The speed grade sets CORE_PERIOD_NS, as a Tcl or environment variable. The 115 MHz grade leaves it unset.
+set functional_period 8.695
+if {[info exists ::env(CORE_PERIOD_NS)]} { set functional_period $::env(CORE_PERIOD_NS) }
+if {[info exists ::CORE_PERIOD_NS]} { set functional_period $::CORE_PERIOD_NS }
+set core_period [expr {$shift ? 40.0 : $functional_period}]
 create_clock -name clk_core -period $core_period [get_ports clk_core]
 set_clock_uncertainty -setup 0.26 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]

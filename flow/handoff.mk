@@ -1,15 +1,17 @@
 # HAND-OFF
 # Each level goes out from its final database, and its ECO from the ECO's database with the updated kit, as does
-# the top of release 1.1 after the blanking change, over the partition's ECO views.
+# the top of release 1.1 after the blanking change, over the partition's ECO views. The 125 MHz grade of both levels
+# goes out with the updated kit and the grade's clocks.
 HANDOFF_DIR ?= $(BUILD)/handoff
 KIT_UPDATE ?= $(BUILD)/kit_update
-HANDOFF_LEVELS := $(LAYOUT_LEVELS) $(LAYOUT_LEVELS:%=%_eco) scan_correlator_blanking
+HANDOFF_LEVELS := $(LAYOUT_LEVELS) $(LAYOUT_LEVELS:%=%_eco) scan_correlator_blanking $(LAYOUT_LEVELS:%=%_125)
 HANDOFF_VIEWS := slow typ fast
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
-handoff_level = $(patsubst %_blanking,%,$(patsubst %_eco,%,$1))
-handoff_eco = $(filter %_eco %_blanking,$1)
+handoff_level = $(patsubst %_125,%,$(patsubst %_blanking,%,$(patsubst %_eco,%,$1)))
+handoff_eco = $(filter %_eco %_blanking %_125,$1)
+handoff_grade = $(if $(filter %_125,$1),CORE_PERIOD_NS=$(GRADE_PERIOD_NS))
 
 # Cell Liberty, extraction rules and wire values, from the kit or from its update.
 HANDOFF_KIT := $(HANDOFF_CORNERS:%=$(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_%.lib) \
@@ -29,7 +31,7 @@ handoff_inputs = $(FLOW_LIB) flow/lib/handoff.tcl flow/$(call handoff_level,$1)/
 
 handoff_env = FLOW_LEVEL=$(call handoff_level,$1) FLOW_BUILD=$(BUILD)/$1 FLOW_SDC=$(SDC_$(call handoff_level,$1)) \
   FLOW_BLOCK_DIR=$(call handoff_block,$1) FLOW_HOOKS=$(PNR_HOOKS) FLOW_HANDOFF=$(HANDOFF_DIR)/$1 \
-  FLOW_KIT_DIR=$(if $(call handoff_eco,$1),$(KIT_UPDATE))
+  FLOW_KIT_DIR=$(if $(call handoff_eco,$1),$(KIT_UPDATE)) $(call handoff_grade,$1)
 
 # $(call handoff_rules,NAME)
 define handoff_rules
@@ -71,10 +73,11 @@ $(foreach name,$(HANDOFF_LEVELS),$(eval $(call handoff_rules,$(name))))
 # A netlist, a partition's views and the updated kit's files are written beside the file that their step names as
 # its target.
 $(foreach name,$(HANDOFF_LEVELS),$(eval $(BUILD)/$(name)/final/final.v: $(BUILD)/$(name)/final/final.odb))
-$(foreach name,segment_correlator segment_correlator_eco,\
+$(foreach name,segment_correlator segment_correlator_eco segment_correlator_125,\
   $(eval $(call handoff_block_views,$(HANDOFF_DIR)/$(name)): $(HANDOFF_DIR)/$(name)/MANIFEST.txt))
 $(HANDOFF_KIT_UPDATE): $(KIT_UPDATE)/summary.txt
 
 handoff-eco: $(LAYOUT_LEVELS:%=handoff-%_eco)
-handoff: $(LAYOUT_LEVELS:%=handoff-%) handoff-eco handoff-scan_correlator_blanking
-.PHONY: handoff handoff-eco
+handoff-grade: $(LAYOUT_LEVELS:%=handoff-%_125)
+handoff: $(LAYOUT_LEVELS:%=handoff-%) handoff-eco handoff-scan_correlator_blanking handoff-grade
+.PHONY: handoff handoff-eco handoff-grade

@@ -216,3 +216,55 @@ blanking-own-checks:
 	exit $$status
 
 .PHONY: check-blanking-changes blanking-own-checks
+
+# OWN CHECKS ON THE SPEED GRADE
+# The 125 MHz grade's layouts of both levels and their sign-off runs, timed at the grade's period, each check in a
+# folder of its own. Outline, macros and pins are held to release 1.1: its top after the blanking change and its
+# partition after the kit-update ECO. The chains are traced through the final netlists.
+GRADE_PERIOD_NS ?= 8.0
+GRADE_CHECKS = $(CHECKS_BUILD)/grade_125
+GRADE_PARTITION_LEF = build/segment_correlator_125/views/segment_correlator.lef
+grade_layout = CORE_PERIOD_NS=$(GRADE_PERIOD_NS) \
+  DESIGN_segment_correlator=build/segment_correlator_125/design.json \
+  DESIGN_scan_correlator=build/scan_correlator_125/design.json \
+  SCAN_NETLIST_segment_correlator=build/segment_correlator_125/final/final.v \
+  SCAN_CHAINS_segment_correlator=build/segment_correlator_125/place/scan.json \
+  SCAN_NETLIST_scan_correlator=build/scan_correlator_125/final/final.v \
+  SCAN_CHAINS_scan_correlator=build/scan_correlator_125/place/scan.json \
+  RESET_NETLISTS_segment_correlator=build/segment_correlator_125/synth/synth.v \
+  RESET_NETLISTS_scan_correlator='build/segment_correlator_125/synth/synth.v build/scan_correlator_125/synth/synth.v' \
+  HOLD_DEF_segment_correlator=build/segment_correlator_125/final/final.def \
+  HOLD_DEF_scan_correlator=build/scan_correlator_125/final/final.def \
+  HOLD_LEFS_scan_correlator='$(KIT_LEF) $(call SRAM_LEF,RM_IHPSG13_2P_512x32_c2_bm_bist) $(GRADE_PARTITION_LEF)' \
+  ECO_DEF_segment_correlator=build/segment_correlator_125/final/final.def \
+  ECO_DEF_scan_correlator=build/scan_correlator_125/final/final.def \
+  START_DEF_segment_correlator=build/segment_correlator_eco/final/final.def \
+  START_DEF_scan_correlator=build/scan_correlator_blanking/final/final.def \
+  ECO_LEFS_scan_correlator='$(KIT_LEF) $(call SRAM_LEF,RM_IHPSG13_2P_512x32_c2_bm_bist) $(GRADE_PARTITION_LEF)' \
+  IR_TOP=scan_correlator_125 IR_PARTITION=segment_correlator_125 \
+  FLAT_NETLIST_segment_correlator=$(SIGNOFF_OUT)/segment_correlator_125/layout/final.v \
+  FLAT_NETLIST_scan_correlator=$(SIGNOFF_OUT)/scan_correlator_125/layout/final.v \
+  FLAT_PARASITICS_segment_correlator=$(SIGNOFF_OUT)/segment_correlator_125/parasitics \
+  FLAT_PARASITICS_scan_correlator=$(SIGNOFF_OUT)/scan_correlator_125/parasitics \
+  SOURCES_ABSTRACT=$(GRADE_PARTITION_LEF) SOURCES_FLOORPLAN=build/scan_correlator_125/floorplan/scan_correlator.def \
+  CHECKS_BUILD=$(GRADE_CHECKS)
+
+# Each check writes its log, and its reports if any, to a folder of its own.
+grade_check = mkdir -p $(GRADE_CHECKS)/$1 && $(MAKE) --no-print-directory $2 $(grade_layout) 2>&1 \
+  | tee $(GRADE_CHECKS)/$1/check.log || status=1;
+
+grade-own-checks: kit-update
+	status=0; \
+	$(foreach level,$(CHECK_LEVELS),\
+	  $(call grade_check,banned_$(level),check-eco-banned-$(level)) \
+	  $(call grade_check,macros_$(level),check-eco-macros-$(level)) \
+	  $(call grade_check,hold_$(level),check-hold-$(level)) \
+	  $(call grade_check,scan_shift_$(level),check-scan-$(level)) \
+	  $(call grade_check,reset_x_$(level),check-reset-$(level))) \
+	$(call grade_check,ir,check-ir) \
+	$(call grade_check,flat_timing,check-flat-timing) \
+	$(call grade_check,flat_clock,check-flat-clock) \
+	$(call grade_check,power_sources,check-power-sources) \
+	exit $$status
+
+.PHONY: grade-own-checks

@@ -8,6 +8,34 @@ set_dont_use $repair_dont_use
 # FIRST PLACEMENT
 global_placement -timing_driven -density $place_density
 
+# SRAM READ REGISTERS
+# A grade whose clock leaves little time after the two-port SRAM's read stands each read register in the first row
+# below its data pin, and holds it there for the rest of the flow.
+if {[info exists read_register_pattern]} {
+  set block [ord::get_db_block]
+  set buffer_inst [$block findInst [instances_of $buffer_master]]
+  set row_y [expr {[[$buffer_inst getBBox] yMin] - round(($buffer_halo + $row_height) * [dbu])}]
+  set row_y [expr {round($core_margin_y * [dbu]) + \
+    int(($row_y - round($core_margin_y * [dbu])) / round($row_height * [dbu])) * round($row_height * [dbu])}]
+  set read_registers {}
+  foreach iterm [$buffer_inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    foreach load [[$iterm getNet] getITerms] {
+      set register [$load getInst]
+      if {![string match $read_register_pattern [$register getName]]} continue
+      set x [expr {[[$iterm getBBox] xCenter] - [[$register getMaster] getWidth] / 2}]
+      $register setLocation [expr {round($x / ($site_width * [dbu])) * round($site_width * [dbu])}] $row_y
+      $register setPlacementStatus PLACED
+      lappend read_registers $register
+    }
+  }
+  detailed_placement
+  foreach register $read_registers {
+    $register setPlacementStatus FIRM
+  }
+  puts "PLACE: [llength $read_registers] read registers at the data pins of [$buffer_inst getName]"
+}
+
 # SCAN CHAINS
 scan_stitch $scan_chains $first_scan_port $max_chain_length $build_dir/place/scan.json
 global_connect

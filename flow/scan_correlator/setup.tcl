@@ -114,3 +114,9 @@ set max_chain_length 1000
 
 # PLACEMENT
 set place_density 0.60
+
+# SPEED GRADE
+# A grade's own settings follow the released ones and replace those that they name.
+if {[info exists ::env(FLOW_GRADE)] && $::env(FLOW_GRADE) ne ""} {
+  source $::env(FLOW_GRADE)
+}

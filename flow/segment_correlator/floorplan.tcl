@@ -18,11 +18,18 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
-set core_width [snap [expr {sqrt($core_area / $aspect_ratio)}] $site_width]
-set core_height [snap [expr {$core_area / $core_width}] $row_height]
-set die_width [expr {$core_width + 2 * $core_margin_x}]
-set die_height [expr {$core_height + 2 * $core_margin_y}]
+# A grade that keeps the released outline names its die.
+if {[info exists die_size]} {
+  lassign $die_size die_width die_height
+  set core_width [expr {$die_width - 2 * $core_margin_x}]
+  set core_height [expr {$die_height - 2 * $core_margin_y}]
+} else {
+  set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
+  set core_width [snap [expr {sqrt($core_area / $aspect_ratio)}] $site_width]
+  set core_height [snap [expr {$core_area / $core_width}] $row_height]
+  set die_width [expr {$core_width + 2 * $core_margin_x}]
+  set die_height [expr {$core_height + 2 * $core_margin_y}]
+}
 puts [format "FLOORPLAN: cells %.0f um2, banks %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
   $cell_area $macro_area $core_width $core_height $die_width $die_height]
 
