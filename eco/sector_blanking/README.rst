@@ -29,6 +29,16 @@ partition does not change.
      - ``tb/``: the top bench's blanking runs, its own copy of the rule
        checked against the vectors, and the new ``ID``. ``design.json``:
        the new runs.
+   * - ``bench_det_reset.patch``
+     - ``tb/scan_correlator_tb.sv``: two detector resets with a sector
+       enabled, at the end of the run ``blank_reset``, because the bench
+       already has the twelve runs that sign-off allows. One reset comes in
+       the middle of a row while the blanked row ahead leaves the port. The
+       other comes behind a stalled converter, and the output start of a row
+       that had already started falls inside it. Every converter beat is
+       checked against the model, and the bench also checks that
+       ``BLANK_SECTOR`` and each row's decision are kept and that the
+       complete row that had not started is dropped.
 
 ``make blanking-sources`` applies the patches in name order to a copy of
 ``rtl/``, ``model/``, ``tb/``, ``tests/`` and ``design.json`` in
