@@ -273,3 +273,73 @@ on the netlists in sign-off.
        not, whole in either case.
      - the interface's statement; top ``test=blank_reset`` (configuration
        resets aimed at output starts with the sector enabled)
+
+Review of the 125 MHz grade
+---------------------------
+
+The speed grade keeps the function and the pins and lays both levels out
+again at 8.0 ns, so its plan was reviewed the same way, with the budgets
+recomputed from the kit's Liberty. Figures in the last column are those of
+the grade's run record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R16
+     - With the port budgets kept as 40% and 50% of the period,
+       ``wb_data`` is signed off with 3.2 ns outside and 4.54 ns inside.
+       The memory controller still needs its 3.5 ns, so the chip's path is
+       3.5 + 4.54 + 0.26 = 8.30 ns against 8.0 ns, and ``conv_`` and
+       ``cfg_`` miss by 0.35 ns and 0.70 ns. Sign-off would pass and
+       integration fail.
+     - serious
+     - The budgets stay in nanoseconds at both grades: 3.5 ns at the memory
+       ports, 4.35 ns at the converter port, 8.7 ns of 16 ns at the
+       configuration port and 5.6 ns on ``clk_det``. That leaves 4.24 ns and
+       3.39 ns inside after uncertainty.
+     - the grade's locked limits and sign-off ``sdc`` and ``slack`` of
+       ``scan_correlator_125``; the budget table of the integration notes
+   * - R17
+     - A share of ``CORE_PERIOD_NS`` at its default of 8.695 ns gives
+       3.478, 4.3475 and 8.695 ns, below the locked 3.5, 4.35 and 8.7 ns,
+       so the released top configurations fail ``sdc``, and placement and
+       repair see other budgets, so the released layouts change. No single
+       share gives the crossing bound of 8.0 ns at both grades either.
+     - serious
+     - Only the clocks follow ``CORE_PERIOD_NS`` (``clk_cfg`` at twice
+       it). Budgets and the 8.0 ns bound stay literals at both grades.
+     - the five released configurations' SIGNOFF PASS and
+       ``make check-release-layouts`` (every released final DEF and GDS
+       byte for byte as in release 1.1) in the release run of the grade
+   * - R18
+     - The plan put the flat timing's worst at 8.0 ns on the paths between
+       the spine and the partitions. Such a path is a register, about
+       0.3 mm of buffered wire and a register, about 2.3 ns with every
+       allowance, so it has over 5 ns of slack. The flat worst at 115 MHz is
+       the shift-mode reset path held to the crossing bound, which does not
+       move with the period, while the two-port read (6.56 to 6.86 ns at the
+       slow corner) leaves about 0.5 ns after DOUT at 8.0 ns. A bound of
+       7.5 ns would also have turned that reset path to about -0.33 ns.
+     - serious
+     - The bound stays at 8.0 ns, the worst paths are reported by class
+       from placement on, and the two-port SRAM's read registers are
+       placed at its data pins like the banks' capture registers.
+     - worst paths by class at placement and after routing, and the
+       read registers' distance to their pins, in the grade's run record;
+       sign-off ``slack`` of both grade configurations; own flat timing
+   * - R19
+     - If the grade's workload ran ``clk_core`` at the bench's default of
+       8.695 ns, its activity, power and the drop built on it would read
+       about 8% low at 125 MHz, and a level at 13.8 mV would pass at 15 mV.
+     - minor
+     - Every bench run of the grade takes ``+period_ns=8.0``, which the
+       grade's design descriptions add, so the workload runs at the SDC's
+       period.
+     - sign-off ``power`` and ``ir`` of both grade configurations; the
+       power figure beside the 115 MHz one in the README

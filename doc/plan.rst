@@ -345,3 +345,71 @@ Sizes
 The first synthesis counts the cells, and ``CORDIC_ITERATIONS`` is then set
 within 12 to 16 to come nearest 16,000 cells a partition, without padding
 or cutting function.
+
+Speed grade: 125 MHz
+--------------------
+
+The 125 MHz grade is the same function as release 1.1 (the frozen RTL with
+the blanking patch set applied to a copy) in the same outlines, with the same
+17 SRAMs and the top's pins and pin order of release 1.1, so that it drops
+into the same place on the chip. Both levels are laid out again, not changed
+by ECO, and the 115 MHz configurations stay as they are beside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - note
+   * - ``clk_core``
+     - 8.0 ns (125 MHz)
+     - ``CORE_PERIOD_NS`` in both SDCs, 8.695 ns when unset
+   * - ``clk_cfg``
+     - 16.0 ns (62.5 MHz)
+     - twice ``CORE_PERIOD_NS``, still divided by two outside the block
+   * - ``clk_det``
+     - 12.5 ns (80 MHz)
+     - unchanged, asynchronous
+   * - every clock in ``shift``
+     - 40 ns
+     - unchanged
+
+The grade is built on the updated kit from synthesis on: its Liberty bars
+the banned cells at every step (synthesis, placement, clock tree, repair,
+hold fixing, fill), and every extraction uses its rules with 10% more wire
+capacitance. ``CORDIC_ITERATIONS`` stays 16, because it sets the function's
+precision, so the partition latency stays 24 cycles against the limit of
+25. No RTL change was needed.
+
+Budgets at 8.0 ns:
+
+* **Ports.** The time outside the block does not shrink with its clock, so
+  the budgets stay in nanoseconds: ``fill_`` and ``wb_`` 3.5 ns, ``conv_``
+  4.35 ns, ``cfg_`` 8.7 ns of 16.0 ns, and ``det_`` 5.6 ns on ``clk_det``.
+  After 0.26 ns of uncertainty that leaves 4.24 ns inside at the memory
+  ports and 3.39 ns at the converter port, ample for ports registered
+  within 100 um of their pins. Scan ports keep 40% of the period in
+  functional timing and 16 ns in shift. The partition keeps 40% of the
+  period inside its ports (4.8 ns outside, 3.2 ns inside), and flat timing
+  checks the sum.
+* **Crossings and resets.** The 8.0 ns bound stays, because it is already
+  no longer than the shortest period on either side of the detector
+  crossing. The shift-mode reset paths from the reset pins through the
+  test-mode bypass are held to it as before.
+* **Bank read.** The 512x64's clock-to-output of about 6.45 ns at the slow
+  corner, with 5% OCV (0.32 ns), 0.26 ns of uncertainty and up to 0.3 ns of
+  scan-flop setup, leaves about 0.6 ns for the wire to the capture register,
+  which stands beside the DOUT pins as in the 115 MHz layout.
+* **Two-port read.** The 512x32 reads more slowly (6.56 to 6.86 ns at the
+  slow corner), which leaves about 0.5 ns after DOUT. The grade's top
+  placement stands each of its 32 read registers in the first row below its
+  data pin and holds it there, where timing-driven placement had left some
+  up to 190 um away.
+* **Bank inputs.** Still launched on the falling edge, with 4.0 ns of half
+  period.
+* **Insertion, skew, hold fixing and drop.** The same limits as at
+  115 MHz: flat ``clk_core`` insertion at most 5.1 ns, skew at most 0.8 ns
+  over ``clk_core`` and ``clk_cfg``, hold-fix cells under 10% of cell area,
+  15 mV a level and 30 mV summed. Power is expected to rise about in
+  proportion to the clock.
+* **Throughput.** At least 0.8 of a cell a cycle, now 100 M beats/s.

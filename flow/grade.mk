@@ -6,19 +6,21 @@ GRADE_LEVELS := segment_correlator scan_correlator
 GRADE_BLOCK_DIR := $(BUILD)/segment_correlator_125/views
 GRADE_BLOCK_LIBS = $(foreach view,slow typ fast,$(GRADE_BLOCK_DIR)/segment_correlator_$(view).lib)
 
-# The top's pins come from the release 1.1 top, so that the grade drops into the same place on the chip.
-GRADE_PIN_DEF ?= $(BUILD)/scan_correlator_blanking/final/final.def
+# The pins of both levels come from release 1.1, the top's after the blanking change and the partition's after the
+# kit-update ECO, so that the grade drops into the same place on the chip and the top's wires meet the partition
+# where they did.
+GRADE_PIN_DEF_segment_correlator ?= $(BUILD)/segment_correlator_eco/final/final.def
+GRADE_PIN_DEF_scan_correlator ?= $(BUILD)/scan_correlator_blanking/final/final.def
 
 grade_build = $(BUILD)/$1_125
 grade_paths = $(subst $(BUILD)/segment_correlator/,$(BUILD)/segment_correlator_125/,\
   $(subst $(BUILD)/scan_correlator/,$(BUILD)/scan_correlator_125/,$1))
-grade_extra = flow/lib/kit_update.tcl flow/$1/grade_125.tcl $(KIT_UPDATE)/summary.txt \
-  $(if $(filter scan_correlator,$1),$(GRADE_PIN_DEF))
+grade_extra = flow/lib/kit_update.tcl flow/$1/grade_125.tcl $(KIT_UPDATE)/summary.txt $(GRADE_PIN_DEF_$1)
 grade_inputs = $(call grade_paths,$(call inputs_$2,$1)) $(call grade_extra,$1)
 
 grade_env = FLOW_LEVEL=$1 FLOW_BUILD=$(call grade_build,$1) FLOW_NETLIST=$(call grade_build,$1)/synth/synth.v \
   FLOW_SDC=$(SDC_$1) FLOW_BLOCK_DIR=$(GRADE_BLOCK_DIR) FLOW_HOOKS=$(PNR_HOOKS) FLOW_KIT_UPDATE=$(KIT_UPDATE) \
-  FLOW_GRADE=flow/$1/grade_125.tcl FLOW_PIN_DEF=$(GRADE_PIN_DEF) CORE_PERIOD_NS=$(GRADE_PERIOD_NS)
+  FLOW_GRADE=flow/$1/grade_125.tcl FLOW_PIN_DEF=$(GRADE_PIN_DEF_$1) CORE_PERIOD_NS=$(GRADE_PERIOD_NS)
 
 # $(call grade_stage,LEVEL,STAGE,OUTPUT)
 define grade_stage

@@ -195,6 +195,34 @@ proc bus_ports {names} {
   return $ports
 }
 
+# Every signal pin as a released DEF has it, with its layer, box and status. Each port must have exactly one.
+proc copy_pins {def_file} {
+  set block [ord::get_db_block]
+  set channel [open $def_file]
+  set text [read $channel]
+  close $channel
+  set pattern {- (\S+) \+ NET \S+ \+ DIRECTION \S+ \+ USE SIGNAL\s+\+ PORT\s+\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ (PLACED|FIXED) \( (\d+) (\d+) \) N ;}
+  set copied 0
+  foreach {match name layer x1 y1 x2 y2 status x y} [regexp -all -inline -- $pattern $text] {
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      error "PINS: $name of $def_file is no port"
+    }
+    foreach bpin [$bterm getBPins] {
+      odb::dbBPin_destroy $bpin
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer] \
+      [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]
+    $bpin setPlacementStatus [dict get {PLACED PLACED FIXED FIRM} $status]
+    incr copied
+  }
+  if {$copied != [llength [$block getBTerms]]} {
+    error "PINS: $copied pins in $def_file for [llength [$block getBTerms]] ports"
+  }
+  puts "PINS: $copied pins from $def_file"
+}
+
 # Gives each group a stretch of the edge in proportion to its pin count, in the order of the list.
 proc spread_groups {edge groups begin end} {
   set counts [lmap group $groups { llength [bus_ports $group] }]

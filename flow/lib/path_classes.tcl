@@ -1,8 +1,8 @@
 source [file join [file dirname [info script]] .. $::env(FLOW_LEVEL) setup.tcl]
 
 # STAGE
-# Placement is timed on its estimates, a routed stage on extraction with the slow corner's rules, both at the slow
-# corner alone.
+# Placement and the clock tree are timed on placement estimates, a routed stage on extraction with the slow
+# corner's rules, all at the slow corner alone.
 set stage $::env(FLOW_PATH_STAGE)
 read_views_at [list $slow_corner]
 if {$stage eq "final"} {
@@ -64,7 +64,7 @@ foreach mode {func shift} {
   if {$stage ne "place"} {
     set_propagated_clock [all_clocks]
   }
-  if {$stage eq "place"} {
+  if {$stage in {place cts}} {
     estimate_parasitics -placement
   } elseif {$mode eq "func"} {
     extract_for_timing $build_dir/$stage/path_classes.spef [corner_rules $slow_corner]

@@ -47,35 +47,12 @@ place_macro -macro_name $buffer -location [list $core_margin_x $buffer_y] -orien
 cut_rows -halo_width_x $block_halo -halo_width_y $block_halo
 
 # PINS
-# Clocks at the south end of the west edge, then resets and scan. The configuration and detector ports stand
+# A grade that drops into the released top's place on the chip takes every pin from that top's DEF. Otherwise the
+# clocks go at the south end of the west edge, then resets and scan. The configuration and detector ports stand
 # beside the spine below the buffer, the detector's nearest to it. The margin beside the buffer holds about 16
 # tracks, too few to lead their wires down into the spine.
-# A grade that drops into the released top's place on the chip takes every pin, box and layer from that top's DEF.
 if {[info exists pin_def]} {
-  set block [ord::get_db_block]
-  set channel [open $pin_def]
-  set text [read $channel]
-  close $channel
-  set pattern {- (\S+) \+ NET [^;]*?\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ PLACED \( (\d+) (\d+) \) N ;}
-  set copied 0
-  foreach {match name layer x1 y1 x2 y2 x y} [regexp -all -inline -- $pattern $text] {
-    set bterm [$block findBTerm $name]
-    if {$bterm eq "NULL"} {
-      error "PINS: $name of $pin_def is no port"
-    }
-    foreach bpin [$bterm getBPins] {
-      odb::dbBPin_destroy $bpin
-    }
-    set bpin [odb::dbBPin_create $bterm]
-    odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer] \
-      [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]
-    $bpin setPlacementStatus PLACED
-    incr copied
-  }
-  if {$copied != [llength [$block getBTerms]]} {
-    error "PINS: $copied pins in $pin_def for [llength [$block getBTerms]] ports"
-  }
-  puts "PINS: $copied pins from $pin_def"
+  copy_pins $pin_def
 } else {
   set spine_bottom [expr {$core_margin_y + $block_height}]
   spread_groups left $west_south_groups $pin_edge_margin [expr {$spine_bottom - $pin_edge_margin}]

@@ -66,15 +66,20 @@ cut_rows -halo_width_x $bank_halo_x -halo_width_y $bank_halo_y
 # PINS
 # Every port is on the north edge. Sources in the west of the spine (cells, rows, settings) come west of the clock,
 # fill and results east of it, so that each bus runs straight down from the spine.
-set die_middle [expr {$die_width / 2}]
-set clock_x $die_middle
-foreach port $clock_pins {
-  place_pin -pin_name $port -layer $pin_layer -location [list [snap $clock_x $site_width] $die_height] -force_to_die_boundary
-  set clock_x [expr {$clock_x + 8 * $site_width}]
+# A grade that keeps the released pins takes every pin from the released partition's DEF.
+if {[info exists pin_def]} {
+  copy_pins $pin_def
+} else {
+  set die_middle [expr {$die_width / 2}]
+  set clock_x $die_middle
+  foreach port $clock_pins {
+    place_pin -pin_name $port -layer $pin_layer -location [list [snap $clock_x $site_width] $die_height] -force_to_die_boundary
+    set clock_x [expr {$clock_x + 8 * $site_width}]
+  }
+  spread_groups top $west_pin_groups $pin_edge_margin [expr {$die_middle - $pin_clock_gap}]
+  spread_groups top $east_pin_groups [expr {$clock_x + $pin_clock_gap}] [expr {$die_width - $pin_edge_margin}]
+  place_pins -hor_layers Metal3 -ver_layers $pin_layer
 }
-spread_groups top $west_pin_groups $pin_edge_margin [expr {$die_middle - $pin_clock_gap}]
-spread_groups top $east_pin_groups [expr {$clock_x + $pin_clock_gap}] [expr {$die_width - $pin_edge_margin}]
-place_pins -hor_layers Metal3 -ver_layers $pin_layer
 
 # REPORTS
 report_to $build_dir/floorplan/area.rpt report_design_area

@@ -5,5 +5,6 @@ source [file join [file dirname [info script]] .. lib kit_update.tcl]
 set repair_dont_use $kit_banned_cells
 
 # FLOORPLAN
-# The released outline, which the top's floorplan and the chip keep.
+# The released outline and pins, which the top's floorplan and wiring keep.
 set die_size {1043.52 1557.36}
+set pin_def $::env(FLOW_PIN_DEF)
