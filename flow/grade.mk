@@ -12,6 +12,10 @@ GRADE_BLOCK_LIBS = $(foreach view,slow typ fast,$(GRADE_BLOCK_DIR)/segment_corre
 GRADE_PIN_DEF_segment_correlator ?= $(BUILD)/segment_correlator_eco/final/final.def
 GRADE_PIN_DEF_scan_correlator ?= $(BUILD)/scan_correlator_blanking/final/final.def
 
+# The DEFs are written beside the databases that their stages name as targets.
+$(GRADE_PIN_DEF_segment_correlator): $(BUILD)/segment_correlator_eco/final/final.odb
+$(GRADE_PIN_DEF_scan_correlator): $(BUILD)/scan_correlator_blanking/final/final.odb
+
 grade_build = $(BUILD)/$1_125
 grade_paths = $(subst $(BUILD)/segment_correlator/,$(BUILD)/segment_correlator_125/,\
   $(subst $(BUILD)/scan_correlator/,$(BUILD)/scan_correlator_125/,$1))

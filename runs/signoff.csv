@@ -13,6 +13,20 @@ scan_correlator,setup_slack_ns,0.560842
 scan_correlator,synth_cells,17045
 scan_correlator,timed_endpoints,17559
 scan_correlator,wire_length_um,2.31339e+06
+scan_correlator_125,bench_throughput,1
+scan_correlator_125,cell_area_um2,419290
+scan_correlator_125,core_area_um2,8.5264e+06
+scan_correlator_125,die_area_um2,8.62255e+06
+scan_correlator_125,excepted_endpoints,1666
+scan_correlator_125,exceptions,9
+scan_correlator_125,hold_slack_ns,0.033607
+scan_correlator_125,max_delays_ns,8
+scan_correlator_125,period_ns,8
+scan_correlator_125,power_mw,115.248
+scan_correlator_125,setup_slack_ns,0.175887
+scan_correlator_125,synth_cells,17361
+scan_correlator_125,timed_endpoints,17657
+scan_correlator_125,wire_length_um,2.36472e+06
 scan_correlator_blanking,bench_throughput,1
 scan_correlator_blanking,cell_area_um2,418177
 scan_correlator_blanking,core_area_um2,8.5264e+06
@@ -61,6 +75,22 @@ segment_correlator,setup_slack_ns,0.829381
 segment_correlator,synth_cells,11112
 segment_correlator,timed_endpoints,12122
 segment_correlator,wire_length_um,1.06064e+06
+segment_correlator_125,bench_cordic_iterations,16
+segment_correlator_125,bench_latency_cycles,24
+segment_correlator_125,bench_throughput,1
+segment_correlator_125,cell_area_um2,294983
+segment_correlator_125,core_area_um2,1.58567e+06
+segment_correlator_125,die_area_um2,1.62514e+06
+segment_correlator_125,excepted_endpoints,4
+segment_correlator_125,exceptions,3
+segment_correlator_125,hold_slack_ns,0.036126
+segment_correlator_125,latency_beyond_cordic_cycles,8
+segment_correlator_125,period_ns,8
+segment_correlator_125,power_mw,21.0769
+segment_correlator_125,setup_slack_ns,0.551005
+segment_correlator_125,synth_cells,10964
+segment_correlator_125,timed_endpoints,12122
+segment_correlator_125,wire_length_um,1.03928e+06
 segment_correlator_eco,bench_cordic_iterations,16
 segment_correlator_eco,bench_latency_cycles,24
 segment_correlator_eco,bench_throughput,1

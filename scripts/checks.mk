@@ -74,7 +74,7 @@ check-flat-clock:
 # PARTITION FEED POINTS
 # The partition's sign-off feeds its stripes where the top's straps cross them, so the table follows both grids,
 # the partition's abstract and the top's floorplan.
-POWER_SOURCES = signoff/segment_correlator_sources.toml
+POWER_SOURCES ?= signoff/segment_correlator_sources.toml
 SOURCES_ABSTRACT ?= build/segment_correlator/views/segment_correlator.lef
 SOURCES_FLOORPLAN ?= build/scan_correlator/floorplan/scan_correlator.def
 power_sources = $(PYTHON) scripts/power_sources.py --abstract $(SOURCES_ABSTRACT) --floorplan $(SOURCES_FLOORPLAN)
@@ -247,11 +247,15 @@ grade_layout = CORE_PERIOD_NS=$(GRADE_PERIOD_NS) \
   FLAT_PARASITICS_segment_correlator=$(SIGNOFF_OUT)/segment_correlator_125/parasitics \
   FLAT_PARASITICS_scan_correlator=$(SIGNOFF_OUT)/scan_correlator_125/parasitics \
   SOURCES_ABSTRACT=$(GRADE_PARTITION_LEF) SOURCES_FLOORPLAN=build/scan_correlator_125/floorplan/scan_correlator.def \
-  CHECKS_BUILD=$(GRADE_CHECKS)
+  POWER_SOURCES=signoff/segment_correlator_125_sources.toml CHECKS_BUILD=$(GRADE_CHECKS)
 
 # Each check writes its log, and its reports if any, to a folder of its own.
 grade_check = mkdir -p $(GRADE_CHECKS)/$1 && $(MAKE) --no-print-directory $2 $(grade_layout) 2>&1 \
   | tee $(GRADE_CHECKS)/$1/check.log || status=1;
+
+# The grade's partition takes feed points of its own, generated from its abstract and the grade's top floorplan.
+grade-power-sources:
+	$(MAKE) --no-print-directory power-sources $(grade_layout)
 
 grade-own-checks: kit-update
 	status=0; \
@@ -267,4 +271,4 @@ grade-own-checks: kit-update
 	$(call grade_check,power_sources,check-power-sources) \
 	exit $$status
 
-.PHONY: grade-own-checks
+.PHONY: grade-power-sources grade-own-checks

@@ -1,4 +1,4 @@
-include = ["signoff/segment_correlator_125.limits.toml", "signoff/segment_correlator_sources.toml"]
+include = ["signoff/segment_correlator_125.limits.toml", "signoff/segment_correlator_125_sources.toml"]
 name = "segment_correlator_125"
 design = "build/segment_correlator_125/design.json"
 
