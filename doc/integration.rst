@@ -509,3 +509,86 @@ The worst functional path of release 1.1 is new, from the converter's row
 pointer through the compare and the detect mask into the scan-converter
 output buffer, +0.329 ns at the slow corner. Port budgets are unchanged.
 
+
+Release 1.2: 125 MHz grade
+--------------------------
+
+Release 1.2 adds a faster grade of the block, ``clk_core`` at 125 MHz. It
+is the function of release 1.1 (``ID`` reads 0x50534332, with the
+detection blanking sector), laid out again on the updated kit, in the same
+outline and with the same pins, pin layers and pin order as the release 1.1
+top, so it drops into the same place on the chip. The 115 MHz views stay
+as they are beside it (the run record *Speed grade 125 MHz*).
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - frequency
+     - relation
+   * - ``clk_core``
+     - 125 MHz (8.0 ns)
+     -
+   * - ``clk_cfg``
+     - 62.5 MHz (16.0 ns)
+     - ``clk_core`` divided by two, rising edges aligned at the pins
+   * - ``clk_det``
+     - 80 MHz (12.5 ns)
+     - asynchronous, unchanged
+
+The port budgets are those of the 115 MHz grade, in nanoseconds, because
+the time outside the block does not shrink with its clock: 3.5 ns at
+``fill_*`` and ``wb_*``, 4.35 ns at ``conv_*``, 8.7 ns at ``cfg_*`` (of
+16.0 ns) and 5.6 ns at ``det_*``. The scan ports keep 40% of their clock's
+period in mode ``func``, which is 3.2 ns on ``clk_core``, 6.4 ns on
+``clk_cfg`` and 5.0 ns on ``clk_det``, and 16 ns in mode ``shift``. The
+reset pins keep the 8.0 ns bound to their synchronizers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, slow corner unless stated
+     - release 1.1
+     - 125 MHz grade
+   * - ``clk_core`` insertion, pin to the latest flop or SRAM, flat
+     - 4.058 ns
+     - 3.677 ns
+   * - spread of all ``clk_core`` and ``clk_cfg`` sinks, flat
+     - 0.394 ns
+     - 0.676 ns
+   * - ``clk_cfg`` sink latencies, flat
+     -
+     - 3.929 to 3.953 ns
+   * - clock tree inside a partition, from its ``clk_core`` pin
+     - 1.684 ns (release 1.0)
+     - 1.724 ns
+   * - setup slack, ``func`` / ``shift``
+     - +0.329 / +0.211 ns
+     - +0.410 / +0.176 ns
+   * - hold slack, fast corner
+     - +0.073 ns
+     - +0.034 ns
+   * - power on the bench workload, 125 MHz for the grade
+     - 108.2 mW
+     - 115.2 mW
+   * - static IR drop, top and both levels added
+     - 0.49 mV, 0.90 mV
+     - 0.58 mV, 0.97 mV
+
+To use the grade the chip team must:
+
+* run ``clk_core`` at 8.0 ns and ``clk_cfg`` at 16.0 ns, and time its side
+  of every port with the same budgets as before,
+* take the chip's ``clk_core`` and ``clk_cfg`` pins as sinks with the
+  grade's insertion (about 3.7 ns at the slow corner), because the budgets
+  count from the mean clock arrival at the block's port registers,
+* take the grade's views from ``build/handoff/segment_correlator_125/`` and
+  ``build/handoff/scan_correlator_125/``, which ``make handoff`` writes
+  with the updated kit (GDS, LEF, Liberty at the three corners, netlist,
+  SPEF and SDC of both modes); the SDC names the 8.0 ns clock,
+* allow for the higher power in the supply plan.
+
+The memory controller's and the scan converter's contracts, the registers,
+the reset behaviour and the scan chains (the number of chains and their
+ports) are those of release 1.1. The chain lengths follow the grade's own
+placement.

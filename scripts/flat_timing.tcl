@@ -61,3 +61,20 @@ report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -field
 report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -fields {slew cap fanout} -digits 3 > $reports/hold.rpt
 report_checks -path_delay max -group_path_count 50 -endpoint_path_count 1 -format end > $reports/setup_ends.rpt
 report_checks -path_delay min -group_path_count 50 -endpoint_path_count 1 -format end > $reports/hold_ends.rpt
+
+# PARTITION BOUNDARY
+# The worst path into and out of the partitions through their ports, setup and hold, for the run records.
+set boundary [open $reports/boundary.rpt w]
+puts $boundary [format "%-8s %-6s %8s  %s" direction check slack path]
+foreach direction {input output} {
+  set pins [get_pins -filter "direction == $direction" [lmap instance $partitions { get_pins $instance/* }]]
+  foreach check {max min} {
+    set path [lindex [find_timing_paths -through $pins -path_delay $check -group_path_count 1 -sort_by_slack] 0]
+    if {$path eq ""} {
+      error "no path through the partitions' $direction ports"
+    }
+    puts $boundary [format "%-8s %-6s %8.3f  %s -> %s" $direction [dict get {max setup min hold} $check] \
+      [get_property $path slack] [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  }
+}
+close $boundary
