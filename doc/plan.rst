@@ -1,5 +1,5 @@
 Polar scan correlator: design plan
-=================================
+==================================
 
 The correlator sits ahead of the scan converter in the marine radar
 processor. For every azimuth-range cell of the current scan it finds the

@@ -256,13 +256,50 @@ Runs
      - 0
      - 0
      - 8,622,551 die
+   * - ``012-speed-grade``
+     - segment_correlator 125 MHz
+     - placement
+     - -0.660
+     - -0.660
+     - not run
+     - 7
+     -
+     - 1,625,136 die
+   * - ``012-speed-grade``
+     - segment_correlator 125 MHz
+     - sign-off
+     - +0.551
+     - 0
+     - +0.036
+     - 0
+     - 0
+     - 1,625,136 die
+   * - ``012-speed-grade``
+     - scan_correlator 125 MHz
+     - placement
+     - -0.628
+     - -4.693
+     - not run
+     - 3
+     -
+     - 8,622,551 die
+   * - ``012-speed-grade``
+     - scan_correlator 125 MHz
+     - sign-off
+     - +0.176
+     - 0
+     - +0.034
+     - 0
+     - 0
+     - 8,622,551 die
 
 The pictures in this folder are written by ``flow/lib/picture.tcl``
 (``make picture-LEVEL`` after placement, and with ``FLOW_PICTURE_STAGE=final``
 on the routed DEF), then reduced with ImageMagick (``convert -resize 700x
 -colors 64``, 1000 pixels wide for the top). The ECO pictures come from the
-same script with ``FLOW_BUILD=build/LEVEL_eco``, and the picture of the top
-of release 1.1 with ``FLOW_BUILD=build/scan_correlator_blanking``. The
+same script with ``FLOW_BUILD=build/LEVEL_eco``, the picture of the top
+of release 1.1 with ``FLOW_BUILD=build/scan_correlator_blanking``, and those
+of the 125 MHz grade with ``make picture-LEVEL_125``. The
 sign-off excerpts ``*_signoff.txt`` are the check lines of each
 configuration's whole run in the release run (release 1.0 for the four
 configurations it had, release 1.1 for the changed top).
