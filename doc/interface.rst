@@ -231,7 +231,7 @@ per domain.
      - in
      - 1
      -
-     - core clock, 115 MHz
+     - core clock, 115 MHz (125 MHz in the speed grade of release 1.2)
    * - ``clk_cfg``
      - in
      - 1
