@@ -292,6 +292,24 @@ Runs
      - 0
      - 0
      - 8,622,551 die
+   * - ``013-release-1.2``
+     - segment_correlator 125 MHz
+     - release sign-off
+     - +0.551
+     - 0
+     - +0.036
+     - 0
+     - 0
+     - 1,625,136 die
+   * - ``013-release-1.2``
+     - scan_correlator 125 MHz
+     - release sign-off
+     - +0.176
+     - 0
+     - +0.034
+     - 0
+     - 0
+     - 8,622,551 die
 
 The pictures in this folder are written by ``flow/lib/picture.tcl``
 (``make picture-LEVEL`` after placement, and with ``FLOW_PICTURE_STAGE=final``
@@ -302,4 +320,7 @@ of release 1.1 with ``FLOW_BUILD=build/scan_correlator_blanking``, and those
 of the 125 MHz grade with ``make picture-LEVEL_125``. The
 sign-off excerpts ``*_signoff.txt`` are the check lines of each
 configuration's whole run in the release run (release 1.0 for the four
-configurations it had, release 1.1 for the changed top).
+configurations it had, release 1.1 for the changed top). Those of the
+125 MHz grade are written from the ``report.json`` of each run of release
+1.2, one line a check in the order of its time, because the two streams of
+that run share one log.
