@@ -201,6 +201,57 @@ ci-grade: early-segment_correlator_125 design-segment_correlator_125 design-scan
 
 .PHONY: early-segment_correlator_125 ci-grade
 
+# RELEASE 1.3: SPARE CELLS AND THE MINIMUM-RANGE DETECT RULE
+# The change's patches apply after the blanking patches to a copy of the frozen sources. Both levels are synthesized
+# again from the copy, each netlist being the reference for its level's metal-only change.
+MIN_RANGE_PATCHES := $(sort $(wildcard eco/min_range_detect/*.patch))
+MIN_RANGE_COPY = build/min_range_detect
+MIN_RANGE_DESIGN = $(MIN_RANGE_COPY)/design.json
+MIN_RANGE_PARTITION_DESIGN = $(MIN_RANGE_COPY)/designs/segment_correlator.json
+RTL_segment_correlator_metal = $(addprefix $(MIN_RANGE_COPY)/,$(call design_files,$(DESIGN_segment_correlator)))
+RTL_scan_correlator_metal = $(addprefix $(MIN_RANGE_COPY)/,$(BLANKING_RTL))
+METAL_SYNTH = build/segment_correlator_metal/synth/synth.v build/scan_correlator_metal/synth/synth.v
+
+$(MIN_RANGE_COPY)/inputs.sha256: FORCE
+	$(call stamp,$(BLANKING_PATCHES) $(MIN_RANGE_PATCHES) $(BLANKING_FROZEN) $(DESIGN_segment_correlator),)
+
+$(MIN_RANGE_DESIGN): $(MIN_RANGE_COPY)/inputs.sha256
+	rm -rf $(addprefix $(@D)/,rtl model tb tests designs design.json)
+	cp -r rtl model tb tests designs design.json $(@D)/
+	for patch in $(BLANKING_PATCHES) $(MIN_RANGE_PATCHES); do patch -p1 -s -d $(@D) <$$patch || exit 1; done
+	for design in design.json designs/segment_correlator.json; do \
+	  $(PYTHON) -c 'import json, sys; folder, path = sys.argv[1], sys.argv[1] + "/" + sys.argv[2]; \
+	    design = json.load(open(path)); copy = lambda name: folder + "/" + name; bench = design["bench"]; \
+	    design["files"] = [copy(name) for name in design["files"]]; design["model"] = copy(design["model"]); \
+	    bench["files"] = [copy(name) for name in bench["files"]]; bench["data"] = [copy(name) for name in bench["data"]]; \
+	    json.dump(design, open(path, "w"), indent=2)' $(@D) $$design || exit 1; \
+	done
+
+$(MIN_RANGE_PARTITION_DESIGN): $(MIN_RANGE_DESIGN)
+
+$(METAL_SYNTH:%/synth.v=%/inputs.sha256): build/%_metal/synth/inputs.sha256: $(MIN_RANGE_DESIGN) FORCE
+	$(call stamp,$(RTL_$*_metal) constraints/$*.sdc $(SYNTHESIS_FILES),$(SYNTHESIS_VERSION) $(BLACKBOXES_$*))
+
+$(METAL_SYNTH): build/%_metal/synth/synth.v: build/%_metal/synth/inputs.sha256
+	rm -rf $(@D)/stages
+	SYNTH_BLACKBOXES='$(BLACKBOXES_$*)' $(SYNTHESIS) $* $(@D) $(RTL_$*_metal) >$(@D)/synth.log 2>&1 \
+	  || { tail -20 $(@D)/synth.log; exit 1; }
+	grep -E '^(Warning|Error)' $(@D)/synth.log || true
+
+min-range-sources: $(MIN_RANGE_DESIGN)
+synth-%_metal: build/%_metal/synth/synth.v
+	@grep -E '^(cells|registers|area|worst slack)' $(<D)/results.txt | sed 's/^/$*_metal: /'
+
+# The patched model's unit tests, and the design, bench, mutant and coverage checks of both changed levels.
+min-range-model-test: $(MIN_RANGE_DESIGN)
+	cd $(MIN_RANGE_COPY) && python3 -m unittest discover -s model
+
+function-%_metal: $(MIN_RANGE_DESIGN) kit-update
+	signoff run signoff/$*_metal.toml --only lock,design,bench,mutants,coverage --out build/ci/function_$*_metal \
+	  -j $(THREADS)
+
+.PHONY: min-range-sources min-range-model-test
+
 # SIGN-OFF
 # Every layout is built first: each level from its sources to GDS, the kit-update ECO of both levels on their routed
 # databases, the blanking change of release 1.1 on the top's ECO database, and the 125 MHz grade of both levels,

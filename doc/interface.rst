@@ -166,7 +166,9 @@ below 0 or above 1023 never occur here.
   least ``M``.
 
 *Uncorrelated cell.* New history ``= hit``, new average ``= amplitude``,
-``detect = hit``.
+``detect = hit``. From release 1.3 a cell inside the minimum range reports
+``detect = 0`` (see *Minimum-range detections* below), and a window miss
+still reports ``detect = hit``.
 
 The maximum of three whole states would let a neighbour's old hit in bit 7
 override the centre's seven recent hits, so the history and the average are
@@ -466,7 +468,7 @@ write.
    * - 0x00
      - ``ID``
      - RO
-     - [31:0] 0x50534331 in release 1.0, 0x50534332 in release 1.1
+     - [31:0] 0x50534331 in release 1.0, 0x50534332 in release 1.1, 0x50534333 in release 1.3
      - 
    * - 0x04
      - ``CONTROL``
@@ -617,6 +619,45 @@ Resets act on the sector as follows.
   buffer and cuts the row in progress, and the first row that reaches the
   port after the reset is decided afresh at its own output start.
 * ``rst_det_n`` alone leaves the register and the decisions unchanged.
+
+Minimum-range detections (release 1.3)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In release 1.3 a cell inside the minimum range (``r < min_range``) reports
+no detection. Its new state is as before (history ``= hit``, average
+``= amplitude``), so that its history is ready if ``min_range`` is lowered.
+A window miss still reports ``detect = hit``, and a correlated cell is
+unchanged. In short, for the cell's ``detect`` bit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - ``detect`` before release 1.3
+     - ``detect`` in release 1.3
+   * - correlated
+     - M-of-N test
+     - M-of-N test
+   * - window miss
+     - ``hit``
+     - ``hit``
+   * - inside the minimum range
+     - ``hit``
+     - 0
+
+The rule holds at both levels: at the partition's ``state_detect`` and at
+the scan-converter port's four ``detect`` bits. A row's ``min_range`` is
+the committed set's value that the row was started with, as for the window
+test, so a ``min_range`` changed through ``COMMIT`` applies from the first
+row that the new set starts. With ``min_range`` at 0 no cell is inside the
+minimum range and the rule changes nothing. ``state_missed``, the
+writeback words, ``MISS_COUNT``, the fill requests, throughput and latency
+do not change, and a blanked row still reports every ``detect`` bit at 0.
+
+Only the layouts of the metal-only change have the rule (sign-off
+configurations ``segment_correlator_metal`` and ``scan_correlator_metal``),
+and there ``ID`` reads 0x50534333. The spare-cell base of release 1.3 and
+every earlier layout keep the rule of release 1.1 and their ``ID``.
 
 Resets
 ~~~~~~
