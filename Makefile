@@ -13,6 +13,7 @@ all: $(addprefix synth-,$(LEVELS))
 include tools/tools.mk
 -include flow/flow.mk
 -include flow/grade.mk
+-include flow/spares.mk
 include flow/handoff.mk
 include scripts/checks.mk
 
@@ -105,7 +106,7 @@ ci-equiv: place-segment_correlator
 	$(MAKE) equiv-segment_correlator NETLIST=build/segment_correlator/place/segment_correlator.v
 
 test: model-test $(addprefix function-,$(LEVELS)) blanking-model-test function-scan_correlator_blanking ci-synth \
-  ci-place ci-equiv ci-grade
+  ci-place ci-equiv ci-grade min-range-model-test function-segment_correlator_metal function-scan_correlator_metal
 
 # RELEASE 1.1: DETECTION BLANKING
 # The change's patches apply to a copy of the frozen sources, and the copy's design description names the copied
@@ -279,9 +280,9 @@ signoff-changes:
 	done; \
 	exit $$status
 
-# The final DEF and GDS of every released configuration, byte for byte as release 1.1 built them.
+# The final DEF and GDS of every released configuration, byte for byte as releases 1.1 and 1.2 built them.
 check-release-layouts:
-	sha256sum --check runs/release_1.1.sha256
+	sha256sum --check runs/release_1.1.sha256 runs/release_1.2.sha256
 
 signoff: $(SIGNOFF_LAYOUTS)
 	status=0; \

@@ -1,16 +1,18 @@
 # HAND-OFF
 # Each level goes out from its final database, and its ECO from the ECO's database with the updated kit, as does
 # the top of release 1.1 after the blanking change, over the partition's ECO views. The 125 MHz grade of both levels
-# goes out with the updated kit and the grade's clocks.
+# goes out with the updated kit and the grade's clocks. Release 1.3's spare bases and metal-only changes go out with
+# the updated kit, each top over its own partition.
 HANDOFF_DIR ?= $(BUILD)/handoff
 KIT_UPDATE ?= $(BUILD)/kit_update
-HANDOFF_LEVELS := $(LAYOUT_LEVELS) $(LAYOUT_LEVELS:%=%_eco) scan_correlator_blanking $(LAYOUT_LEVELS:%=%_125)
+HANDOFF_LEVELS := $(LAYOUT_LEVELS) $(LAYOUT_LEVELS:%=%_eco) scan_correlator_blanking $(LAYOUT_LEVELS:%=%_125) \
+  $(LAYOUT_LEVELS:%=%_spares) $(LAYOUT_LEVELS:%=%_metal)
 HANDOFF_VIEWS := slow typ fast
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
-handoff_level = $(patsubst %_125,%,$(patsubst %_blanking,%,$(patsubst %_eco,%,$1)))
-handoff_eco = $(filter %_eco %_blanking %_125,$1)
+handoff_level = $(patsubst %_metal,%,$(patsubst %_spares,%,$(patsubst %_125,%,$(patsubst %_blanking,%,$(patsubst %_eco,%,$1)))))
+handoff_eco = $(filter %_eco %_blanking %_125 %_spares %_metal,$1)
 handoff_grade = $(if $(filter %_125,$1),CORE_PERIOD_NS=$(GRADE_PERIOD_NS))
 
 # Cell Liberty, extraction rules and wire values, from the kit or from its update.
@@ -73,11 +75,13 @@ $(foreach name,$(HANDOFF_LEVELS),$(eval $(call handoff_rules,$(name))))
 # A netlist, a partition's views and the updated kit's files are written beside the file that their step names as
 # its target.
 $(foreach name,$(HANDOFF_LEVELS),$(eval $(BUILD)/$(name)/final/final.v: $(BUILD)/$(name)/final/final.odb))
-$(foreach name,segment_correlator segment_correlator_eco segment_correlator_125,\
+$(foreach name,segment_correlator segment_correlator_eco segment_correlator_125 segment_correlator_spares \
+  segment_correlator_metal,\
   $(eval $(call handoff_block_views,$(HANDOFF_DIR)/$(name)): $(HANDOFF_DIR)/$(name)/MANIFEST.txt))
 $(HANDOFF_KIT_UPDATE): $(KIT_UPDATE)/summary.txt
 
 handoff-eco: $(LAYOUT_LEVELS:%=handoff-%_eco)
 handoff-grade: $(LAYOUT_LEVELS:%=handoff-%_125)
-handoff: $(LAYOUT_LEVELS:%=handoff-%) handoff-eco handoff-scan_correlator_blanking handoff-grade
-.PHONY: handoff handoff-eco handoff-grade
+handoff-release13: $(LAYOUT_LEVELS:%=handoff-%_spares) $(LAYOUT_LEVELS:%=handoff-%_metal)
+handoff: $(LAYOUT_LEVELS:%=handoff-%) handoff-eco handoff-scan_correlator_blanking handoff-grade handoff-release13
+.PHONY: handoff handoff-eco handoff-grade handoff-release13

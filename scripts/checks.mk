@@ -272,3 +272,95 @@ grade-own-checks: kit-update
 	exit $$status
 
 .PHONY: grade-power-sources grade-own-checks
+
+# OWN CHECKS ON RELEASE 1.3
+# The spare base and the metal-only change of both levels, each check in a folder of its own. Outline, macros and
+# pins are held to release 1.1. The chains are traced through the final netlists, the partition's as placement
+# stitched them and the top's as the blanking change left them.
+SPARE_KIT_LEF = $(KIT_LEF) $(call SRAM_LEF,RM_IHPSG13_1P_512x64_c2_bm_bist)
+release13_partition_lef = build/segment_correlator_$1/views/segment_correlator.lef
+release13_top_lefs = $(KIT_LEF) $(call SRAM_LEF,RM_IHPSG13_2P_512x32_c2_bm_bist) $(call release13_partition_lef,$1)
+RELEASE13_DESIGN_segment_correlator_spares = designs/segment_correlator.json
+RELEASE13_DESIGN_scan_correlator_spares = build/sector_blanking/design.json
+RELEASE13_DESIGN_segment_correlator_metal = build/min_range_detect/designs/segment_correlator.json
+RELEASE13_DESIGN_scan_correlator_metal = build/min_range_detect/design.json
+RELEASE13_SYNTH_segment_correlator_spares = build/segment_correlator/synth/synth.v
+RELEASE13_SYNTH_scan_correlator_spares = build/scan_correlator_blanking/synth/synth.v
+RELEASE13_SYNTH_segment_correlator_metal = build/segment_correlator_metal/synth/synth.v
+RELEASE13_SYNTH_scan_correlator_metal = build/scan_correlator_metal/synth/synth.v
+
+# $(call release13_layout,spares|metal)
+release13_layout = DESIGN_segment_correlator=$(RELEASE13_DESIGN_segment_correlator_$1) \
+  DESIGN_scan_correlator=$(RELEASE13_DESIGN_scan_correlator_$1) \
+  SCAN_NETLIST_segment_correlator=build/segment_correlator_$1/final/final.v \
+  SCAN_CHAINS_segment_correlator=build/segment_correlator/place/scan.json \
+  SCAN_NETLIST_scan_correlator=build/scan_correlator_$1/final/final.v \
+  SCAN_CHAINS_scan_correlator=build/scan_correlator_blanking/final/scan.json \
+  RESET_NETLISTS_segment_correlator=$(RELEASE13_SYNTH_segment_correlator_$1) \
+  RESET_NETLISTS_scan_correlator='$(RELEASE13_SYNTH_segment_correlator_$1) $(RELEASE13_SYNTH_scan_correlator_$1)' \
+  HOLD_DEF_segment_correlator=build/segment_correlator_$1/final/final.def \
+  HOLD_DEF_scan_correlator=build/scan_correlator_$1/final/final.def \
+  HOLD_LEFS_scan_correlator='$(call release13_top_lefs,$1)' \
+  ECO_DEF_segment_correlator=build/segment_correlator_$1/final/final.def \
+  ECO_DEF_scan_correlator=build/scan_correlator_$1/final/final.def \
+  START_DEF_segment_correlator=build/segment_correlator_eco/final/final.def \
+  START_DEF_scan_correlator=build/scan_correlator_blanking/final/final.def \
+  ECO_LEFS_scan_correlator='$(call release13_top_lefs,$1)' \
+  IR_TOP=scan_correlator_$1 IR_PARTITION=segment_correlator_$1 \
+  FLAT_NETLIST_segment_correlator=$(SIGNOFF_OUT)/segment_correlator_$1/layout/final.v \
+  FLAT_NETLIST_scan_correlator=$(SIGNOFF_OUT)/scan_correlator_$1/layout/final.v \
+  FLAT_PARASITICS_segment_correlator=$(SIGNOFF_OUT)/segment_correlator_$1/parasitics \
+  FLAT_PARASITICS_scan_correlator=$(SIGNOFF_OUT)/scan_correlator_$1/parasitics \
+  CHECKS_BUILD=$(CHECKS_BUILD)/$1
+
+# Spare clusters: mix, banned cells, ties and the reach from every register. A spare base has no spare in use.
+SPARE_REACH_UM = 150
+check-spares-%: $(KIT_UPDATE)/summary.txt
+	$(PYTHON) scripts/spare_check.py --def build/$*/final/final.def --banned $(KIT_UPDATE)/banned.txt \
+	  --reach $(SPARE_REACH_UM) $(if $(filter %_metal,$*),--used) \
+	  --lef $(if $(filter scan_%,$*),$(call release13_top_lefs,$(lastword $(subst _, ,$*))),$(SPARE_KIT_LEF))
+
+# Each check writes its log, and its reports if any, to a folder of its own.
+release13_check = mkdir -p $(CHECKS_BUILD)/$1/$2 && $(MAKE) --no-print-directory $3 $(call release13_layout,$1) \
+  2>&1 | tee $(CHECKS_BUILD)/$1/$2/check.log || status=1;
+
+release13-own-checks: kit-update
+	status=0; \
+	$(foreach variant,spares metal,\
+	  $(foreach level,$(CHECK_LEVELS),\
+	    $(call release13_check,$(variant),spares_$(level),check-spares-$(level)_$(variant)) \
+	    $(call release13_check,$(variant),banned_$(level),check-eco-banned-$(level)) \
+	    $(call release13_check,$(variant),macros_$(level),check-eco-macros-$(level)) \
+	    $(call release13_check,$(variant),hold_$(level),check-hold-$(level)) \
+	    $(call release13_check,$(variant),scan_shift_$(level),check-scan-$(level)) \
+	    $(call release13_check,$(variant),reset_x_$(level),check-reset-$(level))) \
+	  $(call release13_check,$(variant),ir,check-ir) \
+	  $(call release13_check,$(variant),flat_timing,check-flat-timing) \
+	  $(call release13_check,$(variant),flat_clock,check-flat-clock)) \
+	exit $$status
+
+.PHONY: release13-own-checks
+
+# A TOP'S GDS UNDER THE KIT'S FULL RULES
+# A top's configuration runs the kit's main DRC rules. These run the extra rules through sign-off's own DRC, from a
+# copy of the configuration without [decks], and the kit's antenna deck in a stricter copy in which a diode counts
+# only where it lies on the net itself. Both copies are made under build/ at run time.
+DECKS_BUILD = build/decks
+KIT_DRC_DECKS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+decks_level = $(if $(filter scan_%,$1),scan_correlator,segment_correlator)
+
+check-extra-drc-%:
+	mkdir -p $(DECKS_BUILD)/$*
+	sed '/^\[decks\]/,$$d' signoff/$*.toml >$(DECKS_BUILD)/$*/config.toml
+	signoff run $(DECKS_BUILD)/$*/config.toml --only drc --out $(DECKS_BUILD)/$*/run -j $(or $(DECKS_JOBS),8)
+
+check-strict-antenna-%: build/%/final/final.gds
+	mkdir -p $(DECKS_BUILD)/$*
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	  -e "s|^ *script_dir = .*|script_dir = '$(KIT_DRC_DECKS)'|" $(KIT_DRC_DECKS)/antenna.drc >$(DECKS_BUILD)/$*/strict.drc
+	klayout -b -r $(DECKS_BUILD)/$*/strict.drc -rd input=$< -rd topcell=$(call decks_level,$*) \
+	  -rd report=$(DECKS_BUILD)/$*/antenna.lyrdb >$(DECKS_BUILD)/$*/antenna.log 2>&1
+	markers=$$(grep -c '<item>' $(DECKS_BUILD)/$*/antenna.lyrdb || true); \
+	echo "strict antenna deck on $<: $$markers markers"; test "$$markers" = 0
+
+.PHONY: check-extra-drc-% check-strict-antenna-%

@@ -119,7 +119,8 @@ layers = ["TopVia1", "TopMetal1"]
 reason = "a metal-only change keeps the spare base's cells, pins and clock tree, and its masks from TopVia1 up, so that the base layers' masks are reused"
 
 # CHANGE TARGETS
-# No cell added or removed, and no net rerouted beyond the change's own: NETS_T.
+# No cell added or removed, and no net rerouted beyond the change's four: the read of address 0x00, the other
+# fields of bit 0, the spare OR2's output and the tie net that the OR2 leaves.
 [[goal]]
 figure = "metal_cells_added"
 value = "cells_added"
@@ -133,4 +134,4 @@ max = 0
 [[goal]]
 figure = "metal_nets_rerouted"
 value = "nets_rerouted"
-max = 0
+max = 4

@@ -86,7 +86,8 @@ layers = ["TopVia1", "TopMetal1"]
 reason = "a metal-only change keeps the spare base's cells, pins and clock tree, and its masks from TopVia1 up, so that the base layers' masks are reused"
 
 # CHANGE TARGETS
-# No cell added or removed, and no net rerouted beyond the change's own: NETS_P.
+# No cell added or removed, and no net rerouted beyond the change's four: the hit, the window-miss flag, the
+# spare AND2's output and the tie net that the AND2 leaves.
 [[goal]]
 figure = "metal_cells_added"
 value = "cells_added"
@@ -100,4 +101,4 @@ max = 0
 [[goal]]
 figure = "metal_nets_rerouted"
 value = "nets_rerouted"
-max = 0
+max = 4
