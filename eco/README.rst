@@ -8,6 +8,9 @@ layout stage and sign-off configuration take that copy.
 
 * ``sector_blanking/``: the detection blanking sector of release 1.1, on
   the top only.
+* ``min_range_detect/``: the minimum-range detect rule of release 1.3, at
+  both levels, applied after ``sector_blanking/`` and made in metal only on
+  the release 1.3 spare base.
 
 The kit-update ECO changes no RTL and no test, so it has no patch. It is the
 ``eco`` stage of each level's layout flow, which works on the frozen routed
