@@ -343,3 +343,110 @@ the grade's run record.
        period.
      - sign-off ``power`` and ``ir`` of both grade configurations; the
        power figure beside the 115 MHz one in the README
+
+Review of the spare cells and the metal-only change
+---------------------------------------------------
+
+Release 1.3's plan was reviewed by someone who had no part in it, with the
+released specification, the blanking change's patch set, configuration and
+run record, and sign-off's rules for ``[frozen]``, equivalence and
+structure. The plan first proposed a sector inversion bit for the blanking
+sector. That bit adds no function, because the complement of a sector is
+itself a sector (``LAST_ROW + 1`` to ``FIRST_ROW - 1``), which the released
+register already takes, so the change became the minimum-range detect rule.
+R21, R25, R26 and R27 were found against the dropped bit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R20
+     - Every kit cell has its pins on Metal1 (the XOR2's A pin is a 0.62 by
+       0.28 um rectangle), so using a spare needs a new Via1 whose Metal1
+       enclosure is a new Metal1 shape, and ``layers`` with Metal1 fails on
+       every used spare and every cut tie. Incremental routing also rerouted
+       173 nets beyond the 434 changed ones in the release 1.1 change, any
+       of which can move a frozen layer.
+     - serious
+     - ``layers`` keeps TopVia1 and TopMetal1 only. The change's nets alone
+       are routed, on Metal2 to Metal5, with every other net held as fixed
+       special wiring, so the change costs at most the Metal1 to Metal5 and
+       Via1 to Via4 masks.
+     - ``[frozen]`` (``base_layers``, ``layers``) and the goal
+       ``metal_nets_rerouted`` (at most the change's four nets) of both
+       metal configurations
+   * - R21
+     - Release 1.1's worst functional path (+0.329 ns, slow corner) runs
+       through the blanking compare into the detect mask of the output
+       buffer. An XOR2 in series there (0.29 to 0.54 ns at the slow corner,
+       the kit has only a drive-1 XOR) and a detour to a cluster give about
+       -0.05 to -0.3 ns, with no cell to add or resize in a metal-only
+       change.
+     - serious
+     - The change is made in the partition's uncorrelated detect branch,
+       off the M-of-N popcount path, and the slack of each changed path is
+       read on the spare base before routing, with at least 0.1 ns left or
+       another point of the cone taken.
+     - the slack before and after in the metal-only change's run record;
+       sign-off ``slack`` of both metal configurations
+   * - R22
+     - The locked blanking bench expects ``ID`` 0x50534332 and the released
+       rule for every cell. A changed function reads another ``ID`` and
+       other detect bits, so ``bench`` and ``gatesim`` fail on the locked
+       bench alone.
+     - serious
+     - The locked benches and the blanking bench and case patches apply
+       unchanged, and the change's bench patch follows them, changing
+       ``ID`` and the reference rule and adding the change's checks.
+     - ``bench``, ``gatesim``, ``mutants`` and ``coverage`` of both metal
+       configurations, and ``lock`` in the checkout
+   * - R23
+     - The clock-tree comparison lists every cell with a clock pin, so the
+       spare base's tied spare flip-flops show as added sinks, and an
+       ``except`` that names clock leaves matches nothing and fails.
+     - minor
+     - ``except = ["spare_*"]`` with that reason, and the spare clock pins
+       tied low.
+     - ``[frozen]`` of both spare bases
+   * - R24
+     - About 29 clusters at the top cannot put every register of a 400 um
+       spine within 150 um of one (two rows at most 224 um apart need about
+       37), and about 18 in the partition against about 27 needed. With no
+       cluster in a channel, the capture registers in the bank pin channels
+       are 392 um from the nearest.
+     - minor
+     - The counts follow from the 150 um rule, with clusters allowed in the
+       pin channels: 27 in the partition and 35 at the top.
+     - the own spare check (``make check-spares-*``) on both spare bases
+   * - R25
+     - (Against the dropped bit.) A flip-flop at the west end driving a
+       gate at the output merge is about 2 mm of wire, 0.33 to 0.44 pF
+       against the flip-flop's 0.3 pF limit, and a drive-2 buffer's input
+       allows about 200 um of gate-connected metal before the antenna rule
+       fails. No diode can be added.
+     - minor
+     - Every cluster carries an antenna diode and two drive-2 buffers and
+       inverters, counted in the spare record.
+     - ``antenna`` and ``electrical`` of both metal configurations
+   * - R26
+     - (Against the dropped bit.) A used flip-flop stitched into the nearest
+       chain across leaves missed shift hold by 0.78 ns in release 1.1's
+       first try, and a metal-only change cannot add hold buffers.
+     - minor
+     - The change adds no flip-flop, so the chains are unchanged. A later
+       change that uses a spare flip-flop joins it between two registers
+       of its own leaf.
+     - the own scan-shift check on both metal layouts
+   * - R27
+     - (Against the dropped bit.) ``cfg_wdata[30]`` is listed as an unread
+       input in release 1.1, and an allowance that matches nothing fails
+       ``structure``.
+     - minor
+     - None needed, since no new input bit is read. The metal
+       configurations' allowances follow their netlists.
+     - ``structure`` of both metal configurations

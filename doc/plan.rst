@@ -413,3 +413,165 @@ Budgets at 8.0 ns:
   15 mV a level and 30 mV summed. Power is expected to rise about in
   proportion to the clock.
 * **Throughput.** At least 0.8 of a cell a cycle, now 100 M beats/s.
+
+Spare cells and a metal-only change: release 1.3
+------------------------------------------------
+
+The 115 MHz product's base layers are to outlive small late changes, so
+release 1.3 adds spare cells to release 1.1 at both levels, and makes the
+first change after that base in metal only. The base is release 1.1 (the
+partition after the kit-update ECO, the top after the blanking change) with
+clusters of spare cells placed into its free sites. No signed-off cell
+moves, the clock tree stays as it was, and releases 1.0 to 1.2 stay as
+they are beside it.
+
+The change comes from the tracker behind the scan converter. A cell inside
+the minimum range is not correlated and reported ``detect = hit`` up to
+release 1.2, so sea clutter and the ship's own structure near the antenna
+reached the tracker as detections. From release 1.3 such a cell reports no
+detection (*Minimum-range detections* in the interface specification).
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - layout
+     - start
+   * - ``segment_correlator_spares``
+     - partition with spare cells
+     - release 1.1's partition (``segment_correlator_eco``)
+   * - ``scan_correlator_spares``
+     - top with spare cells, over the partition above
+     - release 1.1's top (``scan_correlator_blanking``)
+   * - ``segment_correlator_metal``
+     - the detect rule in metal only
+     - ``segment_correlator_spares``
+   * - ``scan_correlator_metal``
+     - ``ID`` 0x50534333 in metal only, over the partition above
+     - ``scan_correlator_spares``
+
+Spare clusters
+~~~~~~~~~~~~~~
+
+Both levels get spares, because the partition holds the mapping, the update
+unit and the M-of-N test, and the top holds the registers, the crossings
+and the output merge. Every cluster holds the same mix:
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cell
+     - count
+     - why
+   * - NAND2, NOR2
+     - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 1 each
+     - any small function, and the gate most fixes need
+   * - AND2, OR2
+     - ``sg13g2_and2_1``, ``sg13g2_or2_1``
+     - 1 each
+     - gating or forcing one signal without an extra inverter
+   * - XOR2, XNOR2
+     - ``sg13g2_xor2_1``, ``sg13g2_xnor2_1``
+     - 1 each
+     - inverting a bit under a condition, compares and parity
+   * - AOI21, OAI21
+     - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - 1 each
+     - a term added to or taken from an existing product in one level
+   * - MUX2
+     - ``sg13g2_mux2_1``
+     - 1
+     - a new source for a register or a field of the read-back
+   * - inverter
+     - ``sg13g2_inv_2``
+     - 2
+     - polarity, and a repeater on a long new net
+   * - buffer
+     - ``sg13g2_buf_2``
+     - 2
+     - repeaters, since a metal-only change cannot add one
+   * - scan flip-flop
+     - ``sg13g2_sdfrbp_1``
+     - 1
+     - a new state bit with asynchronous reset, as every register has
+   * - antenna diode
+     - ``sg13g2_antennanp``
+     - 1
+     - a long new net cannot get a diode once the base is fixed
+   * - tie-high
+     - ``sg13g2_tiehi``
+     - 1
+     - a constant 1 for a fix
+   * - tie-low
+     - ``sg13g2_tielo``
+     - 4
+     - hold every spare input, eight inputs at most each
+
+No spare is a banned cell: no delay cell and no drive-1 buffer or
+inverter. The kit's fanout limit of 8 holds on a tie net too, and the
+cluster's 28 inputs (the flip-flop's D, SCD, SCE, RESET_B and CLK among
+them) need four tie-low cells. That makes 20 cells a cluster. Every spare
+input is tied low, so the flip-flop is held in reset with its clock pin at
+0 and is part of no clock tree, and every spare output is open.
+
+Clusters follow the logic. The spare stage takes every register of the
+level and picks cluster centres greedily from a 10 um grid over the core,
+each time the point that brings the most registers not yet covered within
+130 um, and then moves each centre to the mean of the registers nearest it
+where that keeps them all within 130 um. Points in a macro's halo are not
+taken. The 20 um between 130 um and the rule's 150 um leaves room for the
+cluster's own spread once its cells are legalized into the free sites
+nearest the centre. The counts follow from the rule: 27 clusters in the
+partition (540 cells), including one in each of the two pin channels
+between the banks, and 35 at the top (700 cells), the west end of the spine
+and the output merge under the ``conv_`` pins included.
+
+The cells go into the released routed database with the fill taken out,
+every signed-off cell locked while the spares are legalized, only the tie
+nets routed, and the fill put back. The top's spare base is built over the
+partition's spare base and its views.
+
+The metal-only change
+~~~~~~~~~~~~~~~~~~~~~
+
+Both levels' copies of the RTL with the change's patch set applied are
+synthesized again, and each new netlist is the reference for equivalence.
+The layouts are changed with spare cells and wires only:
+
+* **Partition.** The update unit's detect bit becomes
+  ``correlated ? M-of-N : hit & missed``. In the base's netlist a NOR2 of the
+  correlated flag and ``hit`` forms the uncorrelated branch, so a spare AND2
+  of ``hit`` and the window-miss flag goes in front of that NOR2's ``hit``
+  input. The branch is off the M-of-N popcount path.
+* **Top.** Bit 0 of the read data register takes the other fields through
+  an A21O whose B1 input is cleared while address 0x00 is read. A spare OR2
+  of those fields and the address 0x00 read goes in front of B1, so that
+  bit 0 of ``ID`` reads 1.
+
+The change's nets (the two inputs' nets, the spare's output and the tie net
+that the spare leaves, four at each level) are routed alone on Metal2 to
+Metal5. Every other net is held as it is: a routing session from the
+patched DEF turns each of them into a special net with its wires and vias
+as fixed shapes, routes the four nets, and their wiring alone is spliced
+into the patched DEF. Metal1 cannot be held, because each used spare pin
+takes a new Via1 whose Metal1 enclosure is a new shape, so the change costs
+at most the Metal1 to Metal5 and Via1 to Via4 masks. TopVia1 and TopMetal1
+stay as they are.
+
+Budgets:
+
+* **Timing.** The released limits at 115 MHz in both modes and at both
+  corners. The slack of each changed path was read on the spare base before
+  routing, and a point that would leave less than 0.1 ns would be moved to
+  another point of the same cone. The partition's ``hit`` input had
+  4.14 ns (the popcount input 2.82 ns), and the top's B1 input 3.31 ns on
+  ``clk_cfg``.
+* **Power.** Unused spares add leakage in proportion to their count and no
+  switching power.
+* **Hold fixing and drop.** Hold-fix cells under 10% of cell area, 15 mV a
+  level and 30 mV summed, as before.
+* **Scan.** No flip-flop is added, so the chains and their patterns do not
+  change. A later change that uses a spare flip-flop joins it to a chain
+  between two registers of its own clock leaf.

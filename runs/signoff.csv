@@ -59,6 +59,38 @@ scan_correlator_eco,setup_slack_ns,0.23799
 scan_correlator_eco,synth_cells,17045
 scan_correlator_eco,timed_endpoints,17559
 scan_correlator_eco,wire_length_um,2.31862e+06
+scan_correlator_metal,bench_throughput,1
+scan_correlator_metal,cell_area_um2,426624
+scan_correlator_metal,core_area_um2,8.5264e+06
+scan_correlator_metal,die_area_um2,8.62255e+06
+scan_correlator_metal,excepted_endpoints,1666
+scan_correlator_metal,exceptions,9
+scan_correlator_metal,hold_slack_ns,0.072237
+scan_correlator_metal,max_delays_ns,8
+scan_correlator_metal,metal_cells_added,0
+scan_correlator_metal,metal_cells_removed,0
+scan_correlator_metal,metal_nets_rerouted,4
+scan_correlator_metal,period_ns,8.695
+scan_correlator_metal,power_mw,108.181
+scan_correlator_metal,setup_slack_ns,0.197222
+scan_correlator_metal,synth_cells,17323
+scan_correlator_metal,timed_endpoints,17657
+scan_correlator_metal,wire_length_um,2.4017e+06
+scan_correlator_spares,bench_throughput,1
+scan_correlator_spares,cell_area_um2,426624
+scan_correlator_spares,core_area_um2,8.5264e+06
+scan_correlator_spares,die_area_um2,8.62255e+06
+scan_correlator_spares,excepted_endpoints,1666
+scan_correlator_spares,exceptions,9
+scan_correlator_spares,hold_slack_ns,0.073254
+scan_correlator_spares,max_delays_ns,8
+scan_correlator_spares,period_ns,8.695
+scan_correlator_spares,power_mw,108.177
+scan_correlator_spares,setup_slack_ns,0.208876
+scan_correlator_spares,spare_cells_removed,0
+scan_correlator_spares,synth_cells,17380
+scan_correlator_spares,timed_endpoints,17657
+scan_correlator_spares,wire_length_um,2.40156e+06
 segment_correlator,bench_cordic_iterations,16
 segment_correlator,bench_latency_cycles,24
 segment_correlator,bench_throughput,1
@@ -109,3 +141,39 @@ segment_correlator_eco,setup_slack_ns,0.785426
 segment_correlator_eco,synth_cells,11112
 segment_correlator_eco,timed_endpoints,12122
 segment_correlator_eco,wire_length_um,1.066e+06
+segment_correlator_metal,bench_cordic_iterations,16
+segment_correlator_metal,bench_latency_cycles,24
+segment_correlator_metal,bench_throughput,1
+segment_correlator_metal,cell_area_um2,305226
+segment_correlator_metal,core_area_um2,1.58567e+06
+segment_correlator_metal,die_area_um2,1.62514e+06
+segment_correlator_metal,excepted_endpoints,4
+segment_correlator_metal,exceptions,3
+segment_correlator_metal,hold_slack_ns,0.056902
+segment_correlator_metal,latency_beyond_cordic_cycles,8
+segment_correlator_metal,metal_cells_added,0
+segment_correlator_metal,metal_cells_removed,0
+segment_correlator_metal,metal_nets_rerouted,4
+segment_correlator_metal,period_ns,8.695
+segment_correlator_metal,power_mw,19.8447
+segment_correlator_metal,setup_slack_ns,0.78545
+segment_correlator_metal,synth_cells,11112
+segment_correlator_metal,timed_endpoints,12122
+segment_correlator_metal,wire_length_um,1.0705e+06
+segment_correlator_spares,bench_cordic_iterations,16
+segment_correlator_spares,bench_latency_cycles,24
+segment_correlator_spares,bench_throughput,1
+segment_correlator_spares,cell_area_um2,305226
+segment_correlator_spares,core_area_um2,1.58567e+06
+segment_correlator_spares,die_area_um2,1.62514e+06
+segment_correlator_spares,excepted_endpoints,4
+segment_correlator_spares,exceptions,3
+segment_correlator_spares,hold_slack_ns,0.056902
+segment_correlator_spares,latency_beyond_cordic_cycles,8
+segment_correlator_spares,period_ns,8.695
+segment_correlator_spares,power_mw,19.8438
+segment_correlator_spares,setup_slack_ns,0.78545
+segment_correlator_spares,spare_cells_removed,0
+segment_correlator_spares,synth_cells,11112
+segment_correlator_spares,timed_endpoints,12122
+segment_correlator_spares,wire_length_um,1.07027e+06

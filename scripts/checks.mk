@@ -320,6 +320,11 @@ check-spares-%: $(KIT_UPDATE)/summary.txt
 	  --reach $(SPARE_REACH_UM) $(if $(filter %_metal,$*),--used) \
 	  --lef $(if $(filter scan_%,$*),$(call release13_top_lefs,$(lastword $(subst _, ,$*))),$(SPARE_KIT_LEF))
 
+# Masks of a metal-only change: the layers whose shapes differ from the spare base's GDS, with no cell placed or
+# removed and TopVia1 and TopMetal1 unchanged.
+check-masks-%: build/%_spares/final/final.gds build/%_metal/final/final.gds
+	$(PYTHON) scripts/mask_diff.py $^ --map $(PLATFORM_DIR)/sg13g2.map --frozen TopVia1 TopMetal1
+
 # Each check writes its log, and its reports if any, to a folder of its own.
 release13_check = mkdir -p $(CHECKS_BUILD)/$1/$2 && $(MAKE) --no-print-directory $3 $(call release13_layout,$1) \
   2>&1 | tee $(CHECKS_BUILD)/$1/$2/check.log || status=1;
@@ -334,6 +339,8 @@ release13-own-checks: kit-update
 	    $(call release13_check,$(variant),hold_$(level),check-hold-$(level)) \
 	    $(call release13_check,$(variant),scan_shift_$(level),check-scan-$(level)) \
 	    $(call release13_check,$(variant),reset_x_$(level),check-reset-$(level))) \
+	  $(if $(filter metal,$(variant)),$(foreach level,$(CHECK_LEVELS),\
+	    $(call release13_check,$(variant),masks_$(level),check-masks-$(level)))) \
 	  $(call release13_check,$(variant),ir,check-ir) \
 	  $(call release13_check,$(variant),flat_timing,check-flat-timing) \
 	  $(call release13_check,$(variant),flat_clock,check-flat-clock)) \
@@ -359,8 +366,9 @@ check-strict-antenna-%: build/%/final/final.gds
 	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
 	  -e "s|^ *script_dir = .*|script_dir = '$(KIT_DRC_DECKS)'|" $(KIT_DRC_DECKS)/antenna.drc >$(DECKS_BUILD)/$*/strict.drc
 	klayout -b -r $(DECKS_BUILD)/$*/strict.drc -rd input=$< -rd topcell=$(call decks_level,$*) \
-	  -rd report=$(DECKS_BUILD)/$*/antenna.lyrdb >$(DECKS_BUILD)/$*/antenna.log 2>&1
-	markers=$$(grep -c '<item>' $(DECKS_BUILD)/$*/antenna.lyrdb || true); \
+	  -rd threads=$(or $(DECKS_JOBS),8) -rd report=$(abspath $(DECKS_BUILD)/$*/antenna.lyrdb) \
+	  >$(DECKS_BUILD)/$*/antenna.log 2>&1
+	markers=$$(grep -c '<item>' $(DECKS_BUILD)/$*/antenna.lyrdb) || test "$$markers" = 0; \
 	echo "strict antenna deck on $<: $$markers markers"; test "$$markers" = 0
 
 .PHONY: check-extra-drc-% check-strict-antenna-%
