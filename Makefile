@@ -255,16 +255,18 @@ function-%_metal: $(MIN_RANGE_DESIGN) kit-update
 
 # SIGN-OFF
 # Every layout is built first: each level from its sources to GDS, the kit-update ECO of both levels on their routed
-# databases, the blanking change of release 1.1 on the top's ECO database, and the 125 MHz grade of both levels,
-# whose top takes its pins from release 1.1. The sign-off runs then go in two streams side by side, the levels built
-# from sources in one and the changes on routed databases in the other, each partition ahead of its top because
-# the top's run needs the partition's verdict on the same GDS. The released layouts are compared with release 1.1's,
-# and the project's own checks and the hand-off views follow. Every step runs, and the target fails if any of them
-# failed.
-SIGNOFF_STREAM_JOBS = 7                 # checks of each of the two runs side by side
+# databases, the blanking change of release 1.1 on the top's ECO database, the 125 MHz grade of both levels, whose top
+# takes its pins from release 1.1, and release 1.3's spare bases and metal-only changes of both levels. The sign-off
+# runs then go in three streams side by side: the levels built from sources, the changes of releases 1.0 and 1.1 on
+# routed databases, and release 1.3's, each partition ahead of its top because the top's run needs the partition's
+# verdict on the same GDS. The released layouts are compared with those of releases 1.1 and 1.2, and the project's
+# own checks and the hand-off views follow. Every step runs, and the target fails if any of them failed.
+SIGNOFF_STREAM_JOBS = 5                 # checks of each of the three runs side by side
 SIGNOFF_LAYOUTS = final-segment_correlator views-segment_correlator final-scan_correlator eco-segment_correlator \
   eco-views-segment_correlator eco-scan_correlator blanking-scan_correlator views-segment_correlator_125 \
-  build/segment_correlator_125/final/final.gds build/scan_correlator_125/final/final.gds
+  build/segment_correlator_125/final/final.gds build/scan_correlator_125/final/final.gds \
+  spares-segment_correlator views-segment_correlator_spares spares-scan_correlator \
+  metal-segment_correlator views-segment_correlator_metal metal-scan_correlator
 
 signoff-levels:
 	status=0; \
@@ -280,22 +282,31 @@ signoff-changes:
 	done; \
 	exit $$status
 
+signoff-release13:
+	status=0; \
+	for name in segment_correlator_spares scan_correlator_spares segment_correlator_metal scan_correlator_metal; do \
+	  signoff run signoff/$$name.toml -j $(SIGNOFF_STREAM_JOBS) || status=1; \
+	done; \
+	exit $$status
+
 # The final DEF and GDS of every released configuration, byte for byte as releases 1.1 and 1.2 built them.
 check-release-layouts:
 	sha256sum --check runs/release_1.1.sha256 runs/release_1.2.sha256
 
 signoff: $(SIGNOFF_LAYOUTS)
 	status=0; \
-	$(MAKE) --no-print-directory -j 2 -k signoff-levels signoff-changes || status=1; \
+	$(MAKE) --no-print-directory -j 3 -k signoff-levels signoff-changes signoff-release13 || status=1; \
 	$(MAKE) check-release-layouts || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	$(MAKE) -k eco-own-checks || status=1; \
 	$(MAKE) -k blanking-own-checks || status=1; \
 	$(MAKE) -k grade-own-checks || status=1; \
+	$(MAKE) -k release13-own-checks || status=1; \
 	$(MAKE) handoff || status=1; \
 	exit $$status
 
 clean-synth:
 	rm -rf $(foreach level,$(LEVELS),build/$(level)/synth build/$(level)/equivalence) build/synth/early_*
 
-.PHONY: all test model-test ci-synth ci-equiv signoff signoff-levels signoff-changes check-release-layouts clean-synth
+.PHONY: all test model-test ci-synth ci-equiv signoff signoff-levels signoff-changes signoff-release13 \
+  check-release-layouts clean-synth

@@ -26,10 +26,15 @@ check-scan-%:
 RESET_NETLISTS_segment_correlator = build/segment_correlator/synth/synth.v
 RESET_NETLISTS_scan_correlator = build/segment_correlator/synth/synth.v build/scan_correlator/synth/synth.v
 
+# A check takes its design description by a name of its own, since DESIGN_LEVEL also sets the RTL that the layout
+# is built from.
+RESET_DESIGN_segment_correlator ?= $(DESIGN_segment_correlator)
+RESET_DESIGN_scan_correlator ?= $(DESIGN_scan_correlator)
+
 $(CHECK_LEVELS:%=check-reset-%): check-reset-%: $$(RESET_NETLISTS_$$*)
 	$(call check_level,$*)
 	status=0; \
-	$(PYTHON) scripts/reset_x.py --level $* --design $(DESIGN_$*) --simulate '$(SIMULATION)' \
+	$(PYTHON) scripts/reset_x.py --level $* --design $(RESET_DESIGN_$*) --simulate '$(SIMULATION)' \
 	  --work $(CHECKS_BUILD)/reset_x/$*/rtl || status=1; \
 	$(PYTHON) scripts/reset_x.py --level $* --netlist $(RESET_NETLISTS_$*) --simulate '$(SIMULATION)' \
 	  --work $(CHECKS_BUILD)/reset_x/$*/netlist || status=1; \
@@ -195,7 +200,7 @@ blanking_layout = ECO_DEF_scan_correlator=$(BLANKING_DEF) START_DEF_scan_correla
   FLAT_PARASITICS_scan_correlator=$(SIGNOFF_OUT)/$(BLANKING_SIGNOFF)/parasitics \
   SCAN_NETLIST_scan_correlator=$(BLANKING_NETLIST) SCAN_CHAINS_scan_correlator=$(BLANKING_CHAINS) \
   SCAN_NETLIST_segment_correlator=$(BLANKING_PARTITION_NETLIST) \
-  DESIGN_scan_correlator=$(BLANKING_DESIGN) RESET_NETLISTS_scan_correlator='$(BLANKING_PARTITION_NETLIST) $(BLANKING_SYNTH)' \
+  RESET_DESIGN_scan_correlator=$(BLANKING_DESIGN) RESET_NETLISTS_scan_correlator='$(BLANKING_PARTITION_NETLIST) $(BLANKING_SYNTH)' \
   CHECKS_BUILD=$(BLANKING_CHECKS)
 
 # Each check writes its log, and its reports if any, to a folder of its own.
@@ -225,8 +230,8 @@ GRADE_PERIOD_NS ?= 8.0
 GRADE_CHECKS = $(CHECKS_BUILD)/grade_125
 GRADE_PARTITION_LEF = build/segment_correlator_125/views/segment_correlator.lef
 grade_layout = CORE_PERIOD_NS=$(GRADE_PERIOD_NS) \
-  DESIGN_segment_correlator=build/segment_correlator_125/design.json \
-  DESIGN_scan_correlator=build/scan_correlator_125/design.json \
+  RESET_DESIGN_segment_correlator=build/segment_correlator_125/design.json \
+  RESET_DESIGN_scan_correlator=build/scan_correlator_125/design.json \
   SCAN_NETLIST_segment_correlator=build/segment_correlator_125/final/final.v \
   SCAN_CHAINS_segment_correlator=build/segment_correlator_125/place/scan.json \
   SCAN_NETLIST_scan_correlator=build/scan_correlator_125/final/final.v \
@@ -290,8 +295,8 @@ RELEASE13_SYNTH_segment_correlator_metal = build/segment_correlator_metal/synth/
 RELEASE13_SYNTH_scan_correlator_metal = build/scan_correlator_metal/synth/synth.v
 
 # $(call release13_layout,spares|metal)
-release13_layout = DESIGN_segment_correlator=$(RELEASE13_DESIGN_segment_correlator_$1) \
-  DESIGN_scan_correlator=$(RELEASE13_DESIGN_scan_correlator_$1) \
+release13_layout = RESET_DESIGN_segment_correlator=$(RELEASE13_DESIGN_segment_correlator_$1) \
+  RESET_DESIGN_scan_correlator=$(RELEASE13_DESIGN_scan_correlator_$1) \
   SCAN_NETLIST_segment_correlator=build/segment_correlator_$1/final/final.v \
   SCAN_CHAINS_segment_correlator=build/segment_correlator/place/scan.json \
   SCAN_NETLIST_scan_correlator=build/scan_correlator_$1/final/final.v \
@@ -322,8 +327,8 @@ check-spares-%: $(KIT_UPDATE)/summary.txt
 
 # Masks of a metal-only change: the layers whose shapes differ from the spare base's GDS, with no cell placed or
 # removed and TopVia1 and TopMetal1 unchanged.
-check-masks-%: build/%_spares/final/final.gds build/%_metal/final/final.gds
-	$(PYTHON) scripts/mask_diff.py $^ --map $(PLATFORM_DIR)/sg13g2.map --frozen TopVia1 TopMetal1
+check-masks-%:
+	$(PYTHON) scripts/mask_diff.py build/$*_spares/final/final.gds build/$*_metal/final/final.gds --map $(PLATFORM_DIR)/sg13g2.map --frozen TopVia1 TopMetal1
 
 # Each check writes its log, and its reports if any, to a folder of its own.
 release13_check = mkdir -p $(CHECKS_BUILD)/$1/$2 && $(MAKE) --no-print-directory $3 $(call release13_layout,$1) \
@@ -361,14 +366,14 @@ check-extra-drc-%:
 	sed '/^\[decks\]/,$$d' signoff/$*.toml >$(DECKS_BUILD)/$*/config.toml
 	signoff run $(DECKS_BUILD)/$*/config.toml --only drc --out $(DECKS_BUILD)/$*/run -j $(or $(DECKS_JOBS),8)
 
-check-strict-antenna-%: build/%/final/final.gds
+check-strict-antenna-%:
 	mkdir -p $(DECKS_BUILD)/$*
 	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
 	  -e "s|^ *script_dir = .*|script_dir = '$(KIT_DRC_DECKS)'|" $(KIT_DRC_DECKS)/antenna.drc >$(DECKS_BUILD)/$*/strict.drc
-	klayout -b -r $(DECKS_BUILD)/$*/strict.drc -rd input=$< -rd topcell=$(call decks_level,$*) \
+	klayout -b -r $(DECKS_BUILD)/$*/strict.drc -rd input=build/$*/final/final.gds -rd topcell=$(call decks_level,$*) \
 	  -rd threads=$(or $(DECKS_JOBS),8) -rd report=$(abspath $(DECKS_BUILD)/$*/antenna.lyrdb) \
 	  >$(DECKS_BUILD)/$*/antenna.log 2>&1
 	markers=$$(grep -c '<item>' $(DECKS_BUILD)/$*/antenna.lyrdb) || test "$$markers" = 0; \
-	echo "strict antenna deck on $<: $$markers markers"; test "$$markers" = 0
+	echo "strict antenna deck on build/$*/final/final.gds: $$markers markers"; test "$$markers" = 0
 
 .PHONY: check-extra-drc-% check-strict-antenna-%
