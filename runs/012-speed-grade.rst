@@ -362,9 +362,36 @@ hold at the fast corner.
      - 108.2 mW
      - 115.2 mW
 
-Power rose 6% in the partition and 7% at the top for 8.7% more clock. The SRAMs' share, which
-follows reads more than the clock, is about three quarters of the top's
-figure (86.5 mW of macros, the partitions included).
+Power rose 6% in the partition and 7% at the top for 8.7% more clock. The
+top's 86.5 mW of macro power is mostly its four partitions (4 x 21.08 mW)
+with the two-port SRAM's 2.21 mW, and each partition's four banks take
+3.48 mW of its 21.1 mW. The 17 SRAMs so take 16.1 mW, about a seventh of
+the block's 115.2 mW. (An earlier version of this record read the top's
+macro figure as SRAM power and gave three quarters.) By group, from
+sign-off's ``power`` figures on the workload at 8.0 ns (the top's from a
+``--only power`` run on the same layouts):
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - partition 125 MHz
+     - top 125 MHz
+   * - sequential
+     - 10.81 mW
+     - 17.42 mW
+   * - clock
+     - 4.55 mW
+     - 7.40 mW
+   * - combinational
+     - 2.24 mW
+     - 3.91 mW
+   * - macro
+     - 3.48 mW (four banks)
+     - 86.52 mW (four partitions, 84.31 mW, and the two-port SRAM, 2.21 mW)
+   * - total
+     - 21.08 mW
+     - 115.25 mW
 
 Not checked
 -----------
