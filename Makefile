@@ -262,6 +262,7 @@ function-%_metal: $(MIN_RANGE_DESIGN) kit-update
 # verdict on the same GDS. The released layouts are compared with those of releases 1.1 and 1.2, and the project's
 # own checks and the hand-off views follow. Every step runs, and the target fails if any of them failed.
 SIGNOFF_STREAM_JOBS = 5                 # checks of each of the three runs side by side
+SIGNOFF_LOGS = build/signoff_logs       # each run's printed verdict, apart from the other streams'
 SIGNOFF_LAYOUTS = final-segment_correlator views-segment_correlator final-scan_correlator eco-segment_correlator \
   eco-views-segment_correlator eco-scan_correlator blanking-scan_correlator views-segment_correlator_125 \
   build/segment_correlator_125/final/final.gds build/scan_correlator_125/final/final.gds \
@@ -269,23 +270,23 @@ SIGNOFF_LAYOUTS = final-segment_correlator views-segment_correlator final-scan_c
   metal-segment_correlator views-segment_correlator_metal metal-scan_correlator
 
 signoff-levels:
-	status=0; \
+	mkdir -p $(SIGNOFF_LOGS); status=0; \
 	for name in segment_correlator scan_correlator segment_correlator_125 scan_correlator_125; do \
-	  signoff run signoff/$$name.toml -j $(SIGNOFF_STREAM_JOBS) || status=1; \
+	  signoff run signoff/$$name.toml -j $(SIGNOFF_STREAM_JOBS) 2>&1 | tee $(SIGNOFF_LOGS)/$$name.log || status=1; \
 	done; \
 	exit $$status
 
 signoff-changes:
-	status=0; \
+	mkdir -p $(SIGNOFF_LOGS); status=0; \
 	for name in segment_correlator_eco scan_correlator_eco scan_correlator_blanking; do \
-	  signoff run signoff/$$name.toml -j $(SIGNOFF_STREAM_JOBS) || status=1; \
+	  signoff run signoff/$$name.toml -j $(SIGNOFF_STREAM_JOBS) 2>&1 | tee $(SIGNOFF_LOGS)/$$name.log || status=1; \
 	done; \
 	exit $$status
 
 signoff-release13:
-	status=0; \
+	mkdir -p $(SIGNOFF_LOGS); status=0; \
 	for name in segment_correlator_spares scan_correlator_spares segment_correlator_metal scan_correlator_metal; do \
-	  signoff run signoff/$$name.toml -j $(SIGNOFF_STREAM_JOBS) || status=1; \
+	  signoff run signoff/$$name.toml -j $(SIGNOFF_STREAM_JOBS) 2>&1 | tee $(SIGNOFF_LOGS)/$$name.log || status=1; \
 	done; \
 	exit $$status
 
