@@ -16,7 +16,9 @@ together pass too. Every figure below comes from the release run (the run
 record *Release 1.0*), whose figures for the original layouts equal those of
 the earlier records, unless a row names another run. The ECO is covered at
 the end, and after it release 1.1, which adds a detection blanking sector to
-the top of the ECO by a functional ECO (the run record *Release 1.1*).
+the top of the ECO by a functional ECO (the run record *Release 1.1*), the
+125 MHz grade of release 1.2, and release 1.3, which adds spare cells to
+release 1.1 and makes the minimum-range detect rule in metal only.
 
 Outline and pins
 ----------------
@@ -349,7 +351,11 @@ Hand-off views
 
 ``make handoff`` writes the views of a level (``scan_correlator`` for the
 block) into ``build/handoff/LEVEL`` for the present kit and into
-``build/handoff/LEVEL_eco`` for the updated one.
+``build/handoff/LEVEL_eco`` for the updated one, and those of the later
+releases into ``build/handoff/scan_correlator_blanking``,
+``build/handoff/LEVEL_125``, ``build/handoff/LEVEL_spares`` and
+``build/handoff/LEVEL_metal``, each with a ``MANIFEST.txt`` that names the
+commit and gives the SHA-256 of every file.
 
 .. list-table::
    :header-rows: 1
@@ -592,3 +598,118 @@ The memory controller's and the scan converter's contracts, the registers,
 the reset behaviour and the scan chains (the number of chains and their
 ports) are those of release 1.1. The chain lengths follow the grade's own
 placement.
+
+Release 1.3: spare cells and the minimum-range detect rule
+-----------------------------------------------------------
+
+Release 1.3 is release 1.1 at 115 MHz with spare cells at both levels
+(the spare base, configurations ``segment_correlator_spares`` and
+``scan_correlator_spares``) and a first change made on that base in metal
+only (configurations ``segment_correlator_metal`` and
+``scan_correlator_metal``): a cell inside the minimum range reports no
+detection (the interface specification, section Minimum-range
+detections). The outline, the pins, their layers and order, the clocks,
+the port budgets, the scan chains and every cell of release 1.1 stay as
+they were (the run records *Spare-cell base of release 1.3* and
+*Metal-only change of release 1.3*).
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.1 and the spare base
+     - release 1.3
+   * - ``ID`` (0x00)
+     - 0x50534332
+     - 0x50534333
+   * - ``detect`` of a cell inside the minimum range (``r < min_range``),
+       at ``state_detect`` and in ``conv_data`` bits 8, 17, 26, 35
+     - ``hit``
+     - 0
+   * - ``detect`` of a window miss or of a correlated cell, new states,
+       writeback, ``MISS_COUNT``, blanking, throughput, latency
+     - as specified
+     - unchanged
+   * - pins, budgets, scan chains and their ports
+     - as release 1.1
+     - unchanged
+
+With ``min_range`` at 0 the two releases behave alike. Software tells them
+apart by ``ID``.
+
+Masks. The spare base keeps every cell of release 1.1 and adds clusters of
+spare cells, so it is a new base (all masks). The change keeps every cell
+of the base, fill included, and its shapes on TopVia1 and TopMetal1: it
+costs the Metal1 to Metal5 and Via1 to Via4 masks of the top's GDS, which
+holds the partition's, whose own change is on Metal1 to Metal4 and Via1 to
+Via3. Metal1 changes because each used spare pin takes a new Via1 with its
+Metal1 enclosure.
+
+Spare cells. Each cluster holds one NAND2, NOR2, AND2, OR2, XOR2, XNOR2,
+AOI21, OAI21, MUX2, scan flip-flop with asynchronous reset, antenna diode
+and tie-high, two drive-2 inverters, two drive-2 buffers and four tie-low
+cells that hold the inputs. Every register of a level lies within 150 um of
+a cluster's centre. The map for the next change is ``spares/spares.txt``
+and ``spares/centres.txt`` in each spare base's build folder (every spare,
+its cell and place), and ``make check-spares-LEVEL_metal`` lists which are
+in use:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - clusters
+     - spares
+     - used by release 1.3
+     - left
+   * - partition, each of the four
+     - 27
+     - 540
+     - ``spare_c23_and2_0``
+     - 539
+   * - top
+     - 35
+     - 700
+     - ``spare_c06_or2_0``
+     - 699
+
+A later change that uses a spare flip-flop must join it to a scan chain
+between two registers of its own clock leaf, because a metal-only change
+cannot add hold buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, slow corner unless stated
+     - release 1.1
+     - release 1.3
+   * - setup slack, ``func`` / ``shift``
+     - +0.329 / +0.211 ns
+     - +0.319 / +0.197 ns
+   * - hold slack, fast corner
+     - +0.073 ns
+     - +0.072 ns
+   * - flat timing, worst setup and hold
+     - +0.172 ns, +0.065 ns
+     - +0.176 ns, +0.065 ns
+   * - ``clk_core`` insertion and skew, flat
+     - 4.058 ns, 0.394 ns
+     - 4.070 ns, 0.394 ns
+   * - hold-fix cells, share of cell area
+     - 1.67%
+     - 1.64%
+   * - static IR drop, top and added
+     - 0.49 mV, 0.90 mV
+     - 0.49 mV, 0.89 mV
+   * - power on the bench workload, typical corner
+     - 108.2 mW
+     - 108.2 mW
+   * - placed cells of the block
+     - 81,727
+     - 84,587
+
+The spares add leakage in proportion to their count (about 0.1 uW at the
+top and 0.08 uW in each partition at the typical corner) and no switching
+power. The hand-off views are in ``build/handoff/LEVEL_spares/`` and
+``build/handoff/LEVEL_metal/``, timed and extracted with the updated kit,
+each top over its own partition's views.

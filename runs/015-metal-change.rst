@@ -15,9 +15,9 @@ and ``make release13-own-checks``.
 The change
 ----------
 
-Both levels were synthesized again from the copy: the partition to 11,116
-cells and 2,805 registers, as before, and the top to 17,328 cells and 3,630
-registers (17,385 in release 1.1). Each netlist is the reference for
+Both levels were synthesized again from the copy: the partition to 11,112
+cells and 2,805 registers, as before, and the top to 17,323 cells and 3,630
+registers (17,380 in release 1.1), as sign-off counts them. Each netlist is the reference for
 equivalence of its level.
 
 Each stage walks the spare base's netlist from a named register to the

@@ -310,6 +310,42 @@ Runs
      - 0
      - 0
      - 8,622,551 die
+   * - ``014-spare-base``
+     - segment_correlator spares
+     - sign-off
+     - +0.785
+     - 0
+     - +0.057
+     - 0
+     - 0
+     - 1,625,136 die
+   * - ``014-spare-base``
+     - scan_correlator spares
+     - sign-off
+     - +0.209
+     - 0
+     - +0.073
+     - 0
+     - 0
+     - 8,622,551 die
+   * - ``015-metal-change``
+     - segment_correlator 1.3
+     - sign-off
+     - +0.785
+     - 0
+     - +0.057
+     - 0
+     - 0
+     - 1,625,136 die
+   * - ``015-metal-change``
+     - scan_correlator 1.3
+     - sign-off
+     - +0.197
+     - 0
+     - +0.072
+     - 0
+     - 0
+     - 8,622,551 die
 
 The pictures in this folder are written by ``flow/lib/picture.tcl``
 (``make picture-LEVEL`` after placement, and with ``FLOW_PICTURE_STAGE=final``
@@ -317,7 +353,9 @@ on the routed DEF), then reduced with ImageMagick (``convert -resize 700x
 -colors 64``, 1000 pixels wide for the top). The ECO pictures come from the
 same script with ``FLOW_BUILD=build/LEVEL_eco``, the picture of the top
 of release 1.1 with ``FLOW_BUILD=build/scan_correlator_blanking``, and those
-of the 125 MHz grade with ``make picture-LEVEL_125``. The
+of the 125 MHz grade with ``make picture-LEVEL_125``, and those of release
+1.3 with ``make picture-LEVEL_spares`` and ``picture-LEVEL_metal`` (256
+colours), which also write the spare maps ``*_spares_map.png``. The
 sign-off excerpts ``*_signoff.txt`` are the check lines of each
 configuration's whole run in the release run (release 1.0 for the four
 configurations it had, release 1.1 for the changed top). Those of the
