@@ -261,8 +261,10 @@ function-%_metal: $(MIN_RANGE_DESIGN) kit-update
 # routed databases, and release 1.3's, each partition ahead of its top because the top's run needs the partition's
 # verdict on the same GDS. The released layouts are compared with those of releases 1.1 and 1.2, and the project's
 # own checks and the hand-off views follow. Every step runs, and the target fails if any of them failed.
-SIGNOFF_STREAM_JOBS = 5                 # checks of each of the three runs side by side
-SIGNOFF_LOGS = build/signoff_logs       # each run's printed verdict, apart from the other streams'
+# Checks of each of the three runs side by side, and a log of each run's printed verdict apart from the other
+# streams'.
+SIGNOFF_STREAM_JOBS = 5
+SIGNOFF_LOGS = build/signoff_logs
 SIGNOFF_LAYOUTS = final-segment_correlator views-segment_correlator final-scan_correlator eco-segment_correlator \
   eco-views-segment_correlator eco-scan_correlator blanking-scan_correlator views-segment_correlator_125 \
   build/segment_correlator_125/final/final.gds build/scan_correlator_125/final/final.gds \
