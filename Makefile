@@ -256,20 +256,20 @@ function-%_metal: $(MIN_RANGE_DESIGN) kit-update
 # SIGN-OFF
 # Every layout is built first: each level from its sources to GDS, the kit-update ECO of both levels on their routed
 # databases, the blanking change of release 1.1 on the top's ECO database, the 125 MHz grade of both levels, whose top
-# takes its pins from release 1.1, and release 1.3's spare bases and metal-only changes of both levels. The sign-off
-# runs then go in three streams side by side: the levels built from sources, the changes of releases 1.0 and 1.1 on
-# routed databases, and release 1.3's, each partition ahead of its top because the top's run needs the partition's
-# verdict on the same GDS. The released layouts are compared with those of releases 1.1 and 1.2, and the project's
-# own checks and the hand-off views follow. Every step runs, and the target fails if any of them failed.
-# Checks of each of the three runs side by side, and a log of each run's printed verdict apart from the other
-# streams'.
+# takes its pins from release 1.1, and release 1.3's spare bases and metal-only changes of both levels with the
+# changed copy's netlists, which are the references for equivalence. The sign-off runs then go in three streams side
+# by side: the levels built from sources, the changes of releases 1.0 and 1.1 on routed databases, and release 1.3's,
+# each partition ahead of its top because the top's run needs the partition's verdict on the same GDS. Each run's
+# printed verdict is kept in a log of its own. The released layouts are compared with those of releases 1.1 and 1.2,
+# and the project's own checks and the hand-off views follow. Every step runs, and the target fails if any of them
+# failed.
 SIGNOFF_STREAM_JOBS = 5
 SIGNOFF_LOGS = build/signoff_logs
 SIGNOFF_LAYOUTS = final-segment_correlator views-segment_correlator final-scan_correlator eco-segment_correlator \
   eco-views-segment_correlator eco-scan_correlator blanking-scan_correlator views-segment_correlator_125 \
   build/segment_correlator_125/final/final.gds build/scan_correlator_125/final/final.gds \
   spares-segment_correlator views-segment_correlator_spares spares-scan_correlator \
-  metal-segment_correlator views-segment_correlator_metal metal-scan_correlator
+  metal-segment_correlator views-segment_correlator_metal metal-scan_correlator $(METAL_SYNTH)
 
 signoff-levels:
 	mkdir -p $(SIGNOFF_LOGS); status=0; \
