@@ -396,7 +396,9 @@ sign-off's ``power`` figures on the workload at 8.0 ns (the top's from a
 Not checked
 -----------
 
-* The top's DRC ran the kit's main rules, as for the other tops; the extra
-  rules and the stricter antenna deck were not run on the grade's top GDS.
+* The top's DRC ran the kit's main rules, as for the other tops. The extra
+  rules and the stricter antenna deck ran later on the same GDS by
+  themselves and passed (the record *The tops of releases 1.2 and 1.3 under
+  the kit's full rules*).
 * The 125 MHz grade has no kit-update ECO, since it is built on the
   updated kit.

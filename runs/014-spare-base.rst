@@ -214,7 +214,8 @@ Not checked
 -----------
 
 * The top's configuration runs the kit's main DRC rules; the extra rules
-  and the stricter antenna deck ran by themselves on the top's GDS (the
-  record *Metal-only change of release 1.3*).
+  and the stricter antenna deck ran by themselves on the top's GDS and
+  passed (the record *The tops of releases 1.2 and 1.3 under the kit's full
+  rules*).
 * No fix was tried with the spares here; the metal-only change of release
   1.3 uses one at each level.

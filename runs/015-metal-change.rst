@@ -267,4 +267,6 @@ Not checked
 -----------
 
 * Sign-off's DRC of both tops runs the kit's main rules; the extra rules and
-  the stricter antenna deck ran by themselves (below).
+  the stricter antenna deck ran by themselves and passed (the record *The
+  tops of releases 1.2 and 1.3 under the kit's full rules*). The kit's own
+  DRC script was not run over their flat GDS.
