@@ -346,6 +346,42 @@ Runs
      - 0
      - 0
      - 8,622,551 die
+   * - ``017-release-1.3``
+     - segment_correlator spares
+     - release sign-off
+     - +0.785
+     - 0
+     - +0.057
+     - 0
+     - 0
+     - 1,625,136 die
+   * - ``017-release-1.3``
+     - scan_correlator spares
+     - release sign-off
+     - +0.209
+     - 0
+     - +0.073
+     - 0
+     - 0
+     - 8,622,551 die
+   * - ``017-release-1.3``
+     - segment_correlator 1.3
+     - release sign-off
+     - +0.785
+     - 0
+     - +0.057
+     - 0
+     - 0
+     - 1,625,136 die
+   * - ``017-release-1.3``
+     - scan_correlator 1.3
+     - release sign-off
+     - +0.197
+     - 0
+     - +0.072
+     - 0
+     - 0
+     - 8,622,551 die
 
 The pictures in this folder are written by ``flow/lib/picture.tcl``
 (``make picture-LEVEL`` after placement, and with ``FLOW_PICTURE_STAGE=final``
@@ -361,4 +397,5 @@ configuration's whole run in the release run (release 1.0 for the four
 configurations it had, release 1.1 for the changed top). Those of the
 125 MHz grade are written from the ``report.json`` of each run of release
 1.2, one line a check in the order of its time, because the two streams of
-that run share one log.
+that run share one log. Those of release 1.3's four configurations are the
+check lines of each run's own log in the release 1.3 run.
