@@ -110,12 +110,13 @@ updated kit. They are not committed.
 CI
 --
 
-``.ci/run`` on a clean clone of commit 6c1ebb4, with an empty ``HOME``,
-passed in 19 minutes 58 seconds while the machine also ran deck checks and
-the first start of this run. Its test command now includes the changed
-copy's model tests and the lock, design, bench, mutant and coverage checks
-of both metal configurations. The later commits up to de4a000 change only
-``make signoff`` and documents.
+``.ci/run`` on a clean clone with an empty ``HOME`` passed twice: on commit
+6c1ebb4 in 19 minutes 58 seconds while the machine also ran deck checks and
+a stopped start of this run, and on commit bca103e in 15 minutes 39 seconds
+after this run, alone on the machine. Its test command now includes the
+changed copy's model tests and the lock, design, bench, mutant and coverage
+checks of both metal configurations. The commits between bca103e and the
+last one change only records and documents.
 
 Not covered by this run: the kit's extra DRC rules and the stricter antenna
 deck on the tops (run by themselves, see the record named above), and the
