@@ -1,0 +1,50 @@
+# Range-segment partition, placed four times, low-power implementation: the specification's limits
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 32000                      # twice the partition's own estimate of 16,000
+
+[limits]
+ir_drop_pct = 1.25                 # 15 mV of the 30 mV budget, the top takes the other 15 mV
+
+[routing]
+top_layer = "Metal5"
+top_supply_layer = "TopMetal1"
+
+# CLOCKS
+[[timing.clock]]
+name = ["clk_core"]
+modes = ["func"]
+period_ns = 8.695
+uncertainty_ns = [0.05, 0.26]
+
+[[timing.clock]]
+name = ["*"]
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.26]
+
+# THROUGHPUT AND LATENCY
+# The partition's bench prints 'FIGURE throughput X' (the lowest, over the rows of its workload run, of 256 cells
+# divided by the clk_core cycles from the row's first cell accepted to its last, fill included), 'FIGURE latency_cycles N'
+# (the longest cell-in to state-out latency of any cell that met no stall) and 'FIGURE cordic_iterations N'.
+[[goal]]
+figure = "bench_throughput"
+min = 0.8
+
+# 23 cycles at 14 iterations, plus one for each iteration beyond 14
+[[goal]]
+figure = "latency_beyond_cordic_cycles"
+value = "bench_max_latency_cycles - max(bench_cordic_iterations, 14)"
+max = 9
+
+# OUTLINE
+# Fixed at RTL freeze: the core that holds the synthesized cells and the four banks at 52% utilization, 1:1.5.
+[[goal]]
+figure = "die_area_um2"
+max = 1625200
+
+# POWER
+# On the workload run at the typical corner: 14% below release 1.3's 19.84 mW.
+[[goal]]
+figure = "power_mw"
+max = 17.0
