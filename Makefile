@@ -14,6 +14,7 @@ include tools/tools.mk
 -include flow/flow.mk
 -include flow/grade.mk
 -include flow/spares.mk
+-include flow/low_power.mk
 include flow/handoff.mk
 include scripts/checks.mk
 
@@ -253,23 +254,87 @@ function-%_metal: $(MIN_RANGE_DESIGN) kit-update
 
 .PHONY: min-range-sources min-range-model-test
 
+# RELEASE 1.4: POWER RECOVERY
+# The patch set gates clocks only. It applies after the blanking and minimum-range patches to a copy of the frozen
+# sources, and both levels are synthesized from the copy on the updated kit at 115 MHz.
+LOW_POWER_PATCHES := $(sort $(wildcard eco/low_power/*.patch))
+LOW_POWER_COPY = build/low_power
+LOW_POWER_DESIGN = $(LOW_POWER_COPY)/design.json
+LOW_POWER_PARTITION_DESIGN = $(LOW_POWER_COPY)/designs/segment_correlator.json
+RTL_segment_correlator_lp = $(addprefix $(LOW_POWER_COPY)/,$(call design_files,$(DESIGN_segment_correlator)))
+RTL_scan_correlator_lp = $(addprefix $(LOW_POWER_COPY)/,$(BLANKING_RTL))
+LP_SYNTH = build/segment_correlator_lp/synth/synth.v build/scan_correlator_lp/synth/synth.v
+LP_LIBERTY = $(KIT_UPDATE)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+
+$(LOW_POWER_COPY)/inputs.sha256: FORCE
+	$(call stamp,$(BLANKING_PATCHES) $(MIN_RANGE_PATCHES) $(LOW_POWER_PATCHES) $(BLANKING_FROZEN) \
+	  $(DESIGN_segment_correlator),)
+
+$(LOW_POWER_DESIGN): $(LOW_POWER_COPY)/inputs.sha256
+	rm -rf $(addprefix $(@D)/,rtl model tb tests designs design.json)
+	cp -r rtl model tb tests designs design.json $(@D)/
+	for patch in $(BLANKING_PATCHES) $(MIN_RANGE_PATCHES) $(LOW_POWER_PATCHES); do \
+	  patch -p1 -s -d $(@D) <$$patch || exit 1; \
+	done
+	for design in design.json designs/segment_correlator.json; do \
+	  $(PYTHON) -c 'import json, sys; folder, path = sys.argv[1], sys.argv[1] + "/" + sys.argv[2]; \
+	    design = json.load(open(path)); copy = lambda name: folder + "/" + name; bench = design["bench"]; \
+	    design["files"] = [copy(name) for name in design["files"]]; design["model"] = copy(design["model"]); \
+	    bench["files"] = [copy(name) for name in bench["files"]]; bench["data"] = [copy(name) for name in bench["data"]]; \
+	    json.dump(design, open(path, "w"), indent=2)' $(@D) $$design || exit 1; \
+	done
+
+$(LOW_POWER_PARTITION_DESIGN): $(LOW_POWER_DESIGN)
+
+$(LP_SYNTH:%/synth.v=%/inputs.sha256): build/%_lp/synth/inputs.sha256: $(LOW_POWER_DESIGN) \
+  $(KIT_UPDATE)/summary.txt FORCE
+	$(call stamp,$(RTL_$*_lp) constraints/$*.sdc $(SYNTHESIS_FILES) $(LP_LIBERTY),$(SYNTHESIS_VERSION) \
+	  $(BLACKBOXES_$*))
+
+$(LP_SYNTH): build/%_lp/synth/synth.v: build/%_lp/synth/inputs.sha256
+	rm -rf $(@D)/stages
+	SYNTH_CELL_LIBERTY=$(LP_LIBERTY) SYNTH_BLACKBOXES='$(BLACKBOXES_$*)' $(SYNTHESIS) $* $(@D) $(RTL_$*_lp) \
+	  >$(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	grep -E '^(Warning|Error)' $(@D)/synth.log || true
+
+low-power-sources: $(LOW_POWER_DESIGN)
+synth-%_lp: build/%_lp/synth/synth.v
+	@grep -E '^(cells|registers|area|worst slack)' $(<D)/results.txt | sed 's/^/$*_lp: /'
+
+# The design, bench, mutant and coverage checks of both levels, with the locked benches and the released patches.
+function-%_lp: $(LOW_POWER_DESIGN) kit-update
+	signoff run signoff/$*_lp.toml --only lock,design,bench,mutants,coverage --out build/ci/function_$*_lp \
+	  -j $(THREADS)
+
+# The release 1.3 and release 1.4 copies of a level run side by side on every bench run, port by port.
+LOCKSTEP_DESIGN_segment_correlator = designs/segment_correlator.json
+LOCKSTEP_DESIGN_scan_correlator = design.json
+
+lockstep-%: $(MIN_RANGE_DESIGN) $(LOW_POWER_DESIGN)
+	$(PYTHON) scripts/lockstep.py --reference $(MIN_RANGE_COPY)/$(LOCKSTEP_DESIGN_$*) \
+	  --changed $(LOW_POWER_COPY)/$(LOCKSTEP_DESIGN_$*) --simulate '$(SIMULATION)' --work build/lockstep/$* \
+	  -j $(THREADS)
+
+.PHONY: low-power-sources
+
 # SIGN-OFF
 # Every layout is built first: each level from its sources to GDS, the kit-update ECO of both levels on their routed
 # databases, the blanking change of release 1.1 on the top's ECO database, the 125 MHz grade of both levels, whose top
-# takes its pins from release 1.1, and release 1.3's spare bases and metal-only changes of both levels with the
-# changed copy's netlists, which are the references for equivalence. The sign-off runs then go in three streams side
-# by side: the levels built from sources, the changes of releases 1.0 and 1.1 on routed databases, and release 1.3's,
-# each partition ahead of its top because the top's run needs the partition's verdict on the same GDS. Each run's
-# printed verdict is kept in a log of its own. The released layouts are compared with those of releases 1.1 and 1.2,
-# and the project's own checks and the hand-off views follow. Every step runs, and the target fails if any of them
-# failed.
-SIGNOFF_STREAM_JOBS = 5
+# takes its pins from release 1.1, release 1.3's spare bases and metal-only changes of both levels with the changed
+# copy's netlists, which are the references for equivalence, and release 1.4's low-power levels. The sign-off runs
+# then go in four streams side by side: the levels built from sources, the changes of releases 1.0 and 1.1 on routed
+# databases, release 1.3's and release 1.4's, each partition ahead of its top because the top's run needs the
+# partition's verdict on the same GDS. Each run's printed verdict is kept in a log of its own. The released layouts
+# are compared with those of releases 1.1 to 1.3, and the project's own checks and the hand-off views follow. Every
+# step runs, and the target fails if any of them failed.
+SIGNOFF_STREAM_JOBS = 4
 SIGNOFF_LOGS = build/signoff_logs
 SIGNOFF_LAYOUTS = final-segment_correlator views-segment_correlator final-scan_correlator eco-segment_correlator \
   eco-views-segment_correlator eco-scan_correlator blanking-scan_correlator views-segment_correlator_125 \
   build/segment_correlator_125/final/final.gds build/scan_correlator_125/final/final.gds \
   spares-segment_correlator views-segment_correlator_spares spares-scan_correlator \
-  metal-segment_correlator views-segment_correlator_metal metal-scan_correlator $(METAL_SYNTH)
+  metal-segment_correlator views-segment_correlator_metal metal-scan_correlator $(METAL_SYNTH) \
+  lp-segment_correlator views-segment_correlator_lp lp-scan_correlator
 
 signoff-levels:
 	mkdir -p $(SIGNOFF_LOGS); status=0; \
@@ -292,19 +357,28 @@ signoff-release13:
 	done; \
 	exit $$status
 
-# The final DEF and GDS of every released configuration, byte for byte as releases 1.1 and 1.2 built them.
+signoff-release14:
+	mkdir -p $(SIGNOFF_LOGS); status=0; \
+	for name in segment_correlator_lp scan_correlator_lp; do \
+	  signoff run signoff/$$name.toml -j $(SIGNOFF_STREAM_JOBS) 2>&1 | tee $(SIGNOFF_LOGS)/$$name.log || status=1; \
+	done; \
+	exit $$status
+
+# The final DEF and GDS of every released configuration, byte for byte as releases 1.1 to 1.3 built them.
 check-release-layouts:
-	sha256sum --check runs/release_1.1.sha256 runs/release_1.2.sha256
+	sha256sum --check runs/release_1.1.sha256 runs/release_1.2.sha256 runs/release_1.3.sha256
 
 signoff: $(SIGNOFF_LAYOUTS)
 	status=0; \
-	$(MAKE) --no-print-directory -j 3 -k signoff-levels signoff-changes signoff-release13 || status=1; \
+	$(MAKE) --no-print-directory -j 4 -k signoff-levels signoff-changes signoff-release13 signoff-release14 \
+	  || status=1; \
 	$(MAKE) check-release-layouts || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	$(MAKE) -k eco-own-checks || status=1; \
 	$(MAKE) -k blanking-own-checks || status=1; \
 	$(MAKE) -k grade-own-checks || status=1; \
 	$(MAKE) -k release13-own-checks || status=1; \
+	$(MAKE) -k lp-own-checks || status=1; \
 	$(MAKE) handoff || status=1; \
 	exit $$status
 
@@ -312,4 +386,4 @@ clean-synth:
 	rm -rf $(foreach level,$(LEVELS),build/$(level)/synth build/$(level)/equivalence) build/synth/early_*
 
 .PHONY: all test model-test ci-synth ci-equiv signoff signoff-levels signoff-changes signoff-release13 \
-  check-release-layouts clean-synth
+  signoff-release14 check-release-layouts clean-synth

@@ -11,6 +11,8 @@ layout stage and sign-off configuration take that copy.
 * ``min_range_detect/``: the minimum-range detect rule of release 1.3, at
   both levels, applied after ``sector_blanking/`` and made in metal only on
   the release 1.3 spare base.
+* ``low_power/``: the clock gating of release 1.4, at both levels, applied
+  after ``min_range_detect/``. Both levels are laid out again from it.
 
 The kit-update ECO changes no RTL and no test, so it has no patch. It is the
 ``eco`` stage of each level's layout flow, which works on the frozen routed

@@ -2,17 +2,17 @@
 # Each level goes out from its final database, and its ECO from the ECO's database with the updated kit, as does
 # the top of release 1.1 after the blanking change, over the partition's ECO views. The 125 MHz grade of both levels
 # goes out with the updated kit and the grade's clocks. Release 1.3's spare bases and metal-only changes go out with
-# the updated kit, each top over its own partition.
+# the updated kit, each top over its own partition, and so do release 1.4's low-power levels.
 HANDOFF_DIR ?= $(BUILD)/handoff
 KIT_UPDATE ?= $(BUILD)/kit_update
 HANDOFF_LEVELS := $(LAYOUT_LEVELS) $(LAYOUT_LEVELS:%=%_eco) scan_correlator_blanking $(LAYOUT_LEVELS:%=%_125) \
-  $(LAYOUT_LEVELS:%=%_spares) $(LAYOUT_LEVELS:%=%_metal)
+  $(LAYOUT_LEVELS:%=%_spares) $(LAYOUT_LEVELS:%=%_metal) $(LAYOUT_LEVELS:%=%_lp)
 HANDOFF_VIEWS := slow typ fast
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
-handoff_level = $(patsubst %_metal,%,$(patsubst %_spares,%,$(patsubst %_125,%,$(patsubst %_blanking,%,$(patsubst %_eco,%,$1)))))
-handoff_eco = $(filter %_eco %_blanking %_125 %_spares %_metal,$1)
+handoff_level = $(patsubst %_lp,%,$(patsubst %_metal,%,$(patsubst %_spares,%,$(patsubst %_125,%,$(patsubst %_blanking,%,$(patsubst %_eco,%,$1))))))
+handoff_eco = $(filter %_eco %_blanking %_125 %_spares %_metal %_lp,$1)
 handoff_grade = $(if $(filter %_125,$1),CORE_PERIOD_NS=$(GRADE_PERIOD_NS))
 
 # Cell Liberty, extraction rules and wire values, from the kit or from its update.

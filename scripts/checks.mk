@@ -377,3 +377,52 @@ check-strict-antenna-%:
 	echo "strict antenna deck on build/$*/final/final.gds: $$markers markers"; test "$$markers" = 0
 
 .PHONY: check-extra-drc-% check-strict-antenna-%
+
+# OWN CHECKS ON RELEASE 1.4
+# The low-power layouts of both levels and their sign-off runs, each check in a folder of its own. Outline, macros
+# and pins are held to release 1.1, and the chains are traced through the final netlists with placement's chains.
+LP_CHECKS = $(CHECKS_BUILD)/lp
+LP_PARTITION_LEF = build/segment_correlator_lp/views/segment_correlator.lef
+LP_TOP_LEFS = $(KIT_LEF) $(call SRAM_LEF,RM_IHPSG13_2P_512x32_c2_bm_bist) $(LP_PARTITION_LEF)
+lp_layout = RESET_DESIGN_segment_correlator=build/low_power/designs/segment_correlator.json \
+  RESET_DESIGN_scan_correlator=build/low_power/design.json \
+  SCAN_NETLIST_segment_correlator=build/segment_correlator_lp/final/final.v \
+  SCAN_CHAINS_segment_correlator=build/segment_correlator_lp/base/place/scan.json \
+  SCAN_NETLIST_scan_correlator=build/scan_correlator_lp/final/final.v \
+  SCAN_CHAINS_scan_correlator=build/scan_correlator_lp/base/place/scan.json \
+  RESET_NETLISTS_segment_correlator=build/segment_correlator_lp/synth/synth.v \
+  RESET_NETLISTS_scan_correlator='build/segment_correlator_lp/synth/synth.v build/scan_correlator_lp/synth/synth.v' \
+  HOLD_DEF_segment_correlator=build/segment_correlator_lp/final/final.def \
+  HOLD_DEF_scan_correlator=build/scan_correlator_lp/final/final.def \
+  HOLD_LEFS_scan_correlator='$(LP_TOP_LEFS)' \
+  ECO_DEF_segment_correlator=build/segment_correlator_lp/final/final.def \
+  ECO_DEF_scan_correlator=build/scan_correlator_lp/final/final.def \
+  START_DEF_segment_correlator=build/segment_correlator_eco/final/final.def \
+  START_DEF_scan_correlator=build/scan_correlator_blanking/final/final.def \
+  ECO_LEFS_scan_correlator='$(LP_TOP_LEFS)' \
+  IR_TOP=scan_correlator_lp IR_PARTITION=segment_correlator_lp \
+  FLAT_NETLIST_segment_correlator=$(SIGNOFF_OUT)/segment_correlator_lp/layout/final.v \
+  FLAT_NETLIST_scan_correlator=$(SIGNOFF_OUT)/scan_correlator_lp/layout/final.v \
+  FLAT_PARASITICS_segment_correlator=$(SIGNOFF_OUT)/segment_correlator_lp/parasitics \
+  FLAT_PARASITICS_scan_correlator=$(SIGNOFF_OUT)/scan_correlator_lp/parasitics \
+  CHECKS_BUILD=$(LP_CHECKS)
+
+lp_check = mkdir -p $(LP_CHECKS)/$1 && $(MAKE) --no-print-directory $2 $(lp_layout) 2>&1 \
+  | tee $(LP_CHECKS)/$1/check.log || status=1;
+
+lp-own-checks: kit-update
+	status=0; \
+	$(foreach level,$(CHECK_LEVELS),\
+	  $(call lp_check,spares_$(level),check-spares-$(level)_lp) \
+	  $(call lp_check,banned_$(level),check-eco-banned-$(level)) \
+	  $(call lp_check,macros_$(level),check-eco-macros-$(level)) \
+	  $(call lp_check,hold_$(level),check-hold-$(level)) \
+	  $(call lp_check,scan_shift_$(level),check-scan-$(level)) \
+	  $(call lp_check,reset_x_$(level),check-reset-$(level)) \
+	  $(call lp_check,lockstep_$(level),lockstep-$(level))) \
+	$(call lp_check,ir,check-ir) \
+	$(call lp_check,flat_timing,check-flat-timing) \
+	$(call lp_check,flat_clock,check-flat-clock) \
+	exit $$status
+
+.PHONY: lp-own-checks

@@ -1,9 +1,10 @@
 # CLOCK BALANCE
 # Buffers are strung in front of a clock's tree, at its port, until the mean arrival at its registers lies within
-# tolerance of another clock's at that corner. The tree builder balances each clock alone, so two related clocks
-# from ports of their own need this once their trees stand. Returns the number of buffers.
-proc delay_clock {clock reference corner buffer tolerance} {
-  set target [mean_clock_arrival $reference $corner]
+# tolerance of another clock's at that corner, less an offset where the estimates are known to read the reference
+# late. The tree builder balances each clock alone, so two related clocks from ports of their own need this once
+# their trees stand. Returns the number of buffers.
+proc delay_clock {clock reference corner buffer tolerance {offset 0.0}} {
+  set target [expr {[mean_clock_arrival $reference $corner] - $offset}]
   set port [get_ports $clock]
   set stages 0
   while {$target - [mean_clock_arrival $clock $corner] > $tolerance} {

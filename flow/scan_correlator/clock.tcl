@@ -17,6 +17,11 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 }
 detailed_placement
 
+# GATED GROUPS
+if {[info exists clock_gates_at_sinks] && $clock_gates_at_sinks} {
+  place_clock_gates
+}
+
 # CLOCK TREES
 estimate_parasitics -placement
 clock_tree_synthesis -sink_clustering_size $clock_cluster_size {*}[tool_options clock_tree_synthesis]
@@ -31,7 +36,7 @@ report_to $build_dir/cts/tree.rpt report_cts
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
-delay_clock clk_cfg clk_core $fast_corner $clock_delay_buffer $clock_balance_tolerance
+delay_clock clk_cfg clk_core $fast_corner $clock_delay_buffer $clock_balance_tolerance $clock_balance_offset
 detailed_placement
 report_clock_arrivals $build_dir/cts/arrivals.rpt {clk_core clk_cfg clk_det} [list $slow_corner $fast_corner]
 

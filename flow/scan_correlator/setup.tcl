@@ -61,6 +61,7 @@ set clock_cluster_size 8               ;# the kit's fanout limit binds the leave
 set clock_max_skew 0.2
 set clock_delay_buffer sg13g2_buf_2
 set clock_balance_tolerance 0.05
+set clock_balance_offset 0.0
 
 # REPAIR
 set repair_dont_use {sg13g2_dlygate4sd* sg13g2_buf_1 sg13g2_inv_1}

@@ -10,6 +10,11 @@ set_dont_use $repair_dont_use
 buffer_ports -inputs -outputs
 detailed_placement
 
+# GATED GROUPS
+if {[info exists clock_gates_at_sinks] && $clock_gates_at_sinks} {
+  place_clock_gates
+}
+
 # CLOCK TREE
 estimate_parasitics -placement
 clock_tree_synthesis -sink_clustering_size $clock_cluster_size {*}[tool_options clock_tree_synthesis]

@@ -1,0 +1,20 @@
+# UPDATED KIT
+# The low-power implementation is built on the updated kit from the start, as the speed grade is.
+source [file join [file dirname [info script]] .. lib kit_update.tcl]
+set repair_dont_use $kit_banned_cells
+
+# PINS
+set pin_def $::env(FLOW_PIN_DEF)
+
+# CLOCK TREE
+# Leaves drive eight sinks at a slower edge, about 120 ps at the typical corner, which is 165 ps at the slow corner
+# that the tree is built at. Each clock gate goes to the middle of its own registers before the tree is built.
+set clock_max_slew 0.165
+set clock_gates_at_sinks 1
+source [file join [file dirname [info script]] .. lib clock_power.tcl]
+
+# CLK_CFG BALANCE
+# Placement estimates read this clk_core tree 0.49 ns later than extraction does at the fast corner, and the clk_cfg
+# delay chain 0.25 ns later, so a chain balanced on estimates left clk_cfg 0.25 ns late at the fast corner and 0.8 ns
+# late at the slow one, and hold from clk_core into clk_cfg failed by 0.5 ns. The chain aims 0.25 ns earlier.
+set clock_balance_offset 0.25
