@@ -107,7 +107,8 @@ ci-equiv: place-segment_correlator
 	$(MAKE) equiv-segment_correlator NETLIST=build/segment_correlator/place/segment_correlator.v
 
 test: model-test $(addprefix function-,$(LEVELS)) blanking-model-test function-scan_correlator_blanking ci-synth \
-  ci-place ci-equiv ci-grade min-range-model-test function-segment_correlator_metal function-scan_correlator_metal
+  ci-place ci-equiv ci-grade min-range-model-test function-segment_correlator_metal function-scan_correlator_metal \
+  function-segment_correlator_lp function-scan_correlator_lp lockstep-segment_correlator lockstep-scan_correlator
 
 # RELEASE 1.1: DETECTION BLANKING
 # The change's patches apply to a copy of the frozen sources, and the copy's design description names the copied

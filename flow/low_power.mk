@@ -43,13 +43,39 @@ $(foreach level,$(LP_LEVELS),$(foreach step,floorplan pdn scan place cts route,\
   $(eval $(call lp_stage,$(level),$(step),$(level).odb))))
 $(foreach level,$(LP_LEVELS),$(eval $(call lp_stage,$(level),final,final.odb)))
 
+# HOLD ECO
+# The top's routed base is repaired once more on its own extraction, by the kit-update ECO's script, because the
+# clock tree's placement estimates leave a few hold misses from the partitions into the top's gated registers.
+LP_ROUTED_segment_correlator = $(call lp_base,segment_correlator)/final
+LP_ROUTED_scan_correlator = $(call lp_build,scan_correlator)/hold/final
+lp_hold_env = FLOW_LEVEL=scan_correlator FLOW_BUILD=$(call lp_build,scan_correlator)/hold \
+  FLOW_START=$(call lp_base,scan_correlator)/final/final.odb FLOW_SDC=$(SDC_scan_correlator) \
+  FLOW_BLOCK_DIR=$(LP_BLOCK_DIR) FLOW_KIT_UPDATE=$(KIT_UPDATE) FLOW_HOOKS=$(PNR_HOOKS) \
+  FLOW_GRADE=flow/scan_correlator/low_power.tcl FLOW_PIN_DEF=$(LP_PIN_DEF_scan_correlator)
+inputs_lp_hold = $(FLOW_LIB) flow/lib/kit_update.tcl flow/lib/clock.tcl flow/lib/clock_power.tcl \
+  flow/scan_correlator/setup.tcl flow/scan_correlator/low_power.tcl flow/scan_correlator/eco.tcl \
+  $(SDC_scan_correlator) $(call lp_base,scan_correlator)/final/final.odb $(KIT_UPDATE)/summary.txt $(LP_BLOCK_LIBS) \
+  $(LP_PIN_DEF_scan_correlator)
+
+$(LP_ROUTED_scan_correlator)/../eco/inputs.sha: $(filter $(BUILD)/%,$(inputs_lp_hold)) FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(inputs_lp_hold) | cut -d " " -f 1 | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(LP_ROUTED_scan_correlator)/final.odb: $(LP_ROUTED_scan_correlator)/../eco/inputs.sha
+	$(lp_hold_env) $(PNR) -exit -no_init -threads $(PNR_THREADS) -log $(call lp_build,scan_correlator)/hold/eco/eco.log \
+	  flow/scan_correlator/eco.tcl
+
+hold-scan_correlator_lp: $(LP_ROUTED_scan_correlator)/final.odb
+.PHONY: hold-scan_correlator_lp
+
 # SPARE CELLS
 # Release 1.3's spare stage on the routed base, with its own rule and check.
-lp_spares_env = FLOW_LEVEL=$1 FLOW_BUILD=$(call lp_build,$1) FLOW_START=$(call lp_base,$1)/final/final.odb \
+lp_spares_env = FLOW_LEVEL=$1 FLOW_BUILD=$(call lp_build,$1) FLOW_START=$(LP_ROUTED_$1)/final.odb \
   FLOW_SDC=$(SDC_$1) FLOW_BLOCK_DIR=$(LP_BLOCK_DIR) FLOW_KIT_UPDATE=$(KIT_UPDATE) FLOW_HOOKS=$(PNR_HOOKS) \
   FLOW_PYTHON=$(PYTHON)
 inputs_lp_spares = $(FLOW_LIB) flow/lib/kit_update.tcl flow/lib/spares.tcl flow/lib/spare_stage.tcl \
-  flow/lib/spare_clusters.py flow/$1/setup.tcl flow/$1/spares.tcl $(SDC_$1) $(call lp_base,$1)/final/final.odb \
+  flow/lib/spare_clusters.py flow/$1/setup.tcl flow/$1/spares.tcl $(SDC_$1) $(LP_ROUTED_$1)/final.odb \
   $(KIT_UPDATE)/summary.txt $(call top_inputs,$1,$(LP_BLOCK_LIBS))
 
 # $(call lp_spares_rules,LEVEL)

@@ -59,6 +59,20 @@ scan_correlator_eco,setup_slack_ns,0.23799
 scan_correlator_eco,synth_cells,17045
 scan_correlator_eco,timed_endpoints,17559
 scan_correlator_eco,wire_length_um,2.31862e+06
+scan_correlator_lp,bench_throughput,1
+scan_correlator_lp,cell_area_um2,406311
+scan_correlator_lp,core_area_um2,8.5264e+06
+scan_correlator_lp,die_area_um2,8.62255e+06
+scan_correlator_lp,excepted_endpoints,1700
+scan_correlator_lp,exceptions,9
+scan_correlator_lp,hold_slack_ns,0.084269
+scan_correlator_lp,max_delays_ns,8
+scan_correlator_lp,period_ns,8.695
+scan_correlator_lp,power_mw,82.2771
+scan_correlator_lp,setup_slack_ns,0.838929
+scan_correlator_lp,synth_cells,13881
+scan_correlator_lp,timed_endpoints,17855
+scan_correlator_lp,wire_length_um,2.31688e+06
 scan_correlator_metal,bench_throughput,1
 scan_correlator_metal,cell_area_um2,426624
 scan_correlator_metal,core_area_um2,8.5264e+06
@@ -141,6 +155,22 @@ segment_correlator_eco,setup_slack_ns,0.785426
 segment_correlator_eco,synth_cells,11112
 segment_correlator_eco,timed_endpoints,12122
 segment_correlator_eco,wire_length_um,1.066e+06
+segment_correlator_lp,bench_cordic_iterations,16
+segment_correlator_lp,bench_latency_cycles,24
+segment_correlator_lp,bench_throughput,1
+segment_correlator_lp,cell_area_um2,305628
+segment_correlator_lp,core_area_um2,1.58567e+06
+segment_correlator_lp,die_area_um2,1.62514e+06
+segment_correlator_lp,excepted_endpoints,4
+segment_correlator_lp,exceptions,3
+segment_correlator_lp,hold_slack_ns,0.032957
+segment_correlator_lp,latency_beyond_cordic_cycles,8
+segment_correlator_lp,period_ns,8.695
+segment_correlator_lp,power_mw,15.6506
+segment_correlator_lp,setup_slack_ns,0.942611
+segment_correlator_lp,synth_cells,11238
+segment_correlator_lp,timed_endpoints,12264
+segment_correlator_lp,wire_length_um,1.04657e+06
 segment_correlator_metal,bench_cordic_iterations,16
 segment_correlator_metal,bench_latency_cycles,24
 segment_correlator_metal,bench_throughput,1

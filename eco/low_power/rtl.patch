@@ -195,7 +195,7 @@ index 805d588..9ecb946 100644
  
  endmodule
 diff --git a/rtl/segment_scheduler.sv b/rtl/segment_scheduler.sv
-index 65b576e..d02e61b 100644
+index 65b576e..0552e10 100644
 --- a/rtl/segment_scheduler.sv
 +++ b/rtl/segment_scheduler.sv
 @@ -62,6 +62,18 @@ module segment_scheduler
@@ -228,57 +228,21 @@ index 65b576e..d02e61b 100644
          tag_address[bank] <= read_address[bank];
        end
      end
-@@ -276,26 +288,72 @@ module segment_scheduler
-   end
- 
-   // FILL RING
--  always_ff @(posedge clk or negedge rst_n) begin
-+  // The position and slot only move when a word loads, so they share the fill word's gate. Their
-+  // reset is asynchronous and needs no clock.
-+  always_ff @(posedge clk_fill or negedge rst_n) begin
-     if (!rst_n) begin
--      fill_valid <= 1'b0;
-       fill_position <= '0;
-       fill_slot <= '0;
-+    end else if (fill_word_last) begin
-+      fill_position <= '0;
-+      fill_slot <= fill_slot == WINDOW_SLOT_WIDTH'(WINDOW_SLOTS - 1) ? '0 : fill_slot + 1'b1;
-+    end else begin
-+      fill_position <= fill_position + 1'b1;
-+    end
-+  end
-+
-+  always_ff @(posedge clk or negedge rst_n) begin
-+    if (!rst_n) begin
-+      fill_valid <= 1'b0;
-       rows_written <= '0;
-     end else begin
-       fill_valid <= load_fill | (fill_valid & ~write_now);
--      if (load_fill) begin
--        if (fill_word_last) begin
--          fill_position <= '0;
--          fill_slot <= fill_slot == WINDOW_SLOT_WIDTH'(WINDOW_SLOTS - 1) ? '0 : fill_slot + 1'b1;
--        end else begin
--          fill_position <= fill_position + 1'b1;
--        end
--      end
-       if (write_now && fill_last) begin
-         rows_written <= rows_written + 1'b1;
-       end
+@@ -298,4 +310,31 @@ module segment_scheduler
      end
    end
  
 +`ifndef SYNTHESIS
 +  // GATED REGISTER CHECK
-+  // The gated tag addresses and fill ring must match registers clocked every cycle.
++  // The gated tag addresses must match registers clocked every cycle.
 +  logic [BANK_ADDRESS_WIDTH-1:0] expected_tag_address [SEGMENT_BANKS];
-+  logic [WINDOW_INDEX_WIDTH-1:0] expected_position;
-+  logic [WINDOW_SLOT_WIDTH-1:0]  expected_slot;
 +  logic                          reset_seen = 1'b0;
 +
-+  // The registers hold x until the first reset, so the checks start after it.
-+  always @(negedge rst_n) begin
-+    reset_seen <= 1'b1;
++  // The registers hold any value until the first reset, so the checks start after it.
++  always_ff @(posedge clk) begin
++    if (!rst_n) begin
++      reset_seen <= 1'b1;
++    end
 +  end
 +
 +  always_ff @(posedge clk) begin
@@ -289,25 +253,10 @@ index 65b576e..d02e61b 100644
 +    end
 +  end
 +
-+  always_ff @(posedge clk or negedge rst_n) begin
-+    if (!rst_n) begin
-+      expected_position <= '0;
-+      expected_slot <= '0;
-+    end else if (load_fill && fill_word_last) begin
-+      expected_position <= '0;
-+      expected_slot <= expected_slot == WINDOW_SLOT_WIDTH'(WINDOW_SLOTS - 1) ? '0 : expected_slot + 1'b1;
-+    end else if (load_fill) begin
-+      expected_position <= expected_position + 1'b1;
-+    end
-+  end
-+
 +  for (genvar bank = 0; bank < SEGMENT_BANKS; bank++) begin : g_tag_check
 +    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) tag_valid[bank] |-> tag_address[bank] == expected_tag_address[bank])
 +      else $error("bank %0d tag address is stale", bank);
 +  end
-+
-+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) fill_position == expected_position && fill_slot == expected_slot)
-+    else $error("fill ring position or slot is stale");
 +`endif
 +
  endmodule

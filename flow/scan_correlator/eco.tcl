@@ -35,7 +35,9 @@ puts "ECO: [llength $dangling] buffers without a load removed: $dangling"
 # The layout is timed on its own extraction here, so hold needs less margin than at the clock tree, and every
 # hold buffer counts against the cells that the ECO may change. Port nets keep their buffers, and the inputs on
 # clk_core keep the early offset that flat timing needs, as at the clock tree.
-set eco_hold_margin 0.02
+if {![info exists eco_hold_margin]} {
+  set eco_hold_margin 0.02
+}
 foreach bterm [[ord::get_db_block] getBTerms] {
   set net [$bterm getNet]
   if {$net ne "NULL" && [llength [$net getITerms]] == 1} {

@@ -18,3 +18,7 @@ source [file join [file dirname [info script]] .. lib clock_power.tcl]
 # delay chain 0.25 ns later, so a chain balanced on estimates left clk_cfg 0.25 ns late at the fast corner and 0.8 ns
 # late at the slow one, and hold from clk_core into clk_cfg failed by 0.5 ns. The chain aims 0.25 ns earlier.
 set clock_balance_offset 0.25
+
+# HOLD ECO
+# Repair on the routed top's own extraction, with a little more margin than the kit-update ECO takes.
+set eco_hold_margin 0.04
