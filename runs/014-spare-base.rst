@@ -87,10 +87,22 @@ corners, with ``[frozen]`` from release 1.1's final DEF of the level::
     SIGNOFF PASS scan_correlator_spares: 31 passed; not applicable: rebuilt, faults, record
 
 The clock-tree exceptions are the tied spare flip-flops, one a cluster.
-Sign-off counts 486 and 630 cells added against the 540 and 700 placed
-spares, and 229 and 385 nets rerouted: the tie nets and the neighbours that
-the router moved. The difference in the added count, two cells a cluster,
-was not traced.
+Sign-off counts 229 and 385 nets rerouted: the tie nets and the neighbours
+that the router moved.
+
+Sign-off also counts 486 and 630 cells added against the 540 and 700 placed
+spares, 18 of each cluster's 20 cells. At the top, the instances added
+between the netlists that ``[frozen]`` writes (``start.v`` and ``final.v``
+in the check's folder) are the 700 spares and 1,042 fill cells, and
+``cells_added`` counts only instances that have a connection and are not
+physical cells. The two left out of each cluster are the antenna diode
+(``spare_cNN_diode_0``, ``sg13g2_antennanp``) and the tie-high
+(``spare_cNN_tiehi_0``). The kit's Liberty gives the diode one input and
+no output, so sign-off classes it with the fill cells as physical. The
+tie-high has no net on its output until a change needs a constant 1, so it
+has no connection in the netlist. Both are placed and are in the spare
+check's table, and ``cells_added`` stays two a cluster below the placed
+count (54 in the partition, 70 at the top).
 
 Before and after
 ----------------

@@ -250,8 +250,119 @@ clock 6.68 mW, combinational 3.68 mW, macro 81.54 mW; in the partition
 9.98, 4.54, 2.12 and 3.21 mW, as on the spare base. The shift mode's worst
 path at the top is the recovery path from ``rst_core_n`` to the row
 control's registers, which holds none of the change's cells or nets. It
-reads 0.012 ns less than on the spare base; we did not trace the
-difference, and flat timing gives +0.176 ns for it against +0.175 ns.
+reads 0.012 ns less than on the spare base, because its launch follows the
+clock tree, which the change's wiring slowed (next section).
+
+Clock insertion after the change
+--------------------------------
+
+The clock tree is the same in both layouts, cell for cell and wire for
+wire, yet the flat ``clk_core`` insertion rose from 4.058 to 4.070 ns.
+Every one of the 14,404 ``clk_core`` sinks arrives 11.0 to 13.9 ps later
+(the banks' falling-edge registers most), and so do the 86 ``clk_cfg``
+registers behind the staging gate ``u_config_registers.u_staging_gate``.
+The other 154 ``clk_cfg`` sinks stay within 0.1 ps.
+
+The cause is coupling to two of the change's nets. The scratch session
+holds every other net as special wiring, which carries no non-default
+rule, so the router took the clock wires for plain shapes at minimum
+spacing. It laid ``blanking_net_382`` and ``blanking_net_384`` on the
+Metal5 track next to four clock nets, 0.22 um edge to edge, where the
+clock rule ``CTS_NDR_0`` asks 0.44 um. On the spare base no wire ran that
+close to the first three for more than 2 um. Figures from the DEFs and
+from sign-off's extraction at the slow corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock net
+     - change net beside it
+     - run at 0.22 um
+     - coupling to it
+     - total capacitance, spare base / change
+   * - ``clknet_3_0_0_clk_core``
+     - ``blanking_net_384``
+     - 66.4 um
+     - 9.15 fF
+     - 111.26 / 117.36 fF
+   * - ``clknet_3_0__f__00164_``
+     - ``blanking_net_384``
+     - 31.9 um
+     - 4.49 fF
+     - 55.49 / 57.92 fF
+   * - ``clknet_2_0_0__00164_``
+     - ``blanking_net_382``
+     - 129.2 um
+     - 17.77 fF
+     - 34.35 / 44.61 fF
+   * - ``clknet_leaf_2__00164_``
+     - ``blanking_net_382``
+     - 10.0 um
+     - 1.39 fF
+     - 20.30 / 21.23 fF
+
+Part of each net's capacitance to ground becomes coupling, so the total
+rises by less than the coupling, and timing takes the coupling as load. No
+other clock net of the top changed by more than 0.4 fF, and none of the
+partition's by more than 0.03 fF. ``blanking_net_382`` also runs 23.3 um
+beside ``clknet_15_0__f_clk_core`` at 0.64 um, one free track, and adds
+only 0.37 fF there (0.016 fF/um against 0.138 fF/um at 0.22 um).
+
+``clknet_3_0_0_clk_core`` joins the root's fourth and fifth stages
+(``clkbuf_3_0_0_clk_core`` to ``clkbuf_4_0_0_clk_core``), and the root
+does not branch before its seventh stage, so every ``clk_core`` sink lies
+behind it. Flat timing at the slow corner, late arrivals:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage of the root
+     - spare base
+     - change
+   * - load of ``clkbuf_3_0_0_clk_core``
+     - 123.3 fF
+     - 129.4 fF
+   * - its delay
+     - 0.1843 ns
+     - 0.1896 ns
+   * - wire to ``clkbuf_4_0_0_clk_core``, slew at its input
+     - 0.0420 ns, 0.190 ns
+     - 0.0432 ns, 0.198 ns
+   * - delay of ``clkbuf_4_0_0``, ``clkbuf_5_0_0``, ``clkbuf_6_0_0``
+     - 0.2389, 0.2248, 0.2329 ns
+     - 0.2429, 0.2258, 0.2331 ns
+   * - arrival at ``clkbuf_6_0_0_clk_core/X``
+     - 1.6018 ns
+     - 1.6134 ns
+   * - latest sink, ``u_fill_distributor.g_queue[2].u_queue.entries[84]``
+     - 4.0584 ns
+     - 4.0701 ns
+
+In the gated ``clk_cfg`` branch ``clkbuf_2_0_0__00164_`` and
+``clkbuf_3_1__f__00164_`` add 5.3 and 4.3 ps and the wire between them
+1.1 ps. The latest ``clk_cfg`` sink lies in another branch, and the
+earliest and latest sinks of both clocks moved alike, so the skew stays
+0.394 ns.
+
+The shift recovery path moves with the root. Sign-off's port budgets refer
+the input delay of ``rst_core_n`` to a ``clk_core`` register near the
+tree's mean arrival, while the reset's ``set_max_delay 8.0
+-ignore_clock_latency`` fixes the required time. The reference register
+sat at 3.9989 ns on the spare base and at 4.0106 ns after the change (both
+behind ``clkbuf_leaf_373_clk_core``), and every data stage from
+``rst_core_n`` to ``u_row_control.cordic_target[1]`` kept its delay to
+0.1 ps. The slack falls by the same 11.7 ps, from +0.2089 to +0.1972 ns.
+Flat timing shows it on the partition's recovery path to
+``u_segment_3/bank_advance[2]`` (+0.191 to +0.179 ns). The flat ``shift``
+figure of +0.175 and +0.176 ns is another path, from ``scan_in[14]`` into
+bank 3 of ``u_segment_3``, whose input delay and capture both moved.
+
+The next metal-only change must keep its nets at least the clock rule's
+spacing from every clock wire, one free track on each side: 0.56 um on
+Metal2 and Metal4 and 0.44 um on Metal3 and Metal5. The scratch session
+can keep it with a routing blockage over each clock net's wires, widened
+by that spacing, before the change's nets are routed. The clock nets'
+extracted capacitance is then compared with the base's, as above.
 
 Own checks
 ----------
@@ -269,4 +380,6 @@ Not checked
 * Sign-off's DRC of both tops runs the kit's main rules; the extra rules and
   the stricter antenna deck ran by themselves and passed (the record *The
   tops of releases 1.2 and 1.3 under the kit's full rules*). The kit's own
-  DRC script was not run over their flat GDS.
+  DRC script ran over this top's flat GDS and found only the SRAM's
+  off-grid pins (the record *The release 1.3 top under the kit's DRC
+  script*). It was not run over the spare base's top.
