@@ -107,8 +107,24 @@ ci-equiv: place-segment_correlator
 	$(MAKE) equiv-segment_correlator NETLIST=build/segment_correlator/place/segment_correlator.v
 
 test: model-test $(addprefix function-,$(LEVELS)) blanking-model-test function-scan_correlator_blanking ci-synth \
-  ci-place ci-equiv ci-grade min-range-model-test function-segment_correlator_metal function-scan_correlator_metal \
-  function-segment_correlator_lp function-scan_correlator_lp lockstep-segment_correlator lockstep-scan_correlator
+  ci-place ci-equiv ci-grade min-range-model-test function-pair-metal function-pair-lp lockstep-segment_correlator \
+  lockstep-scan_correlator
+
+# Both levels of a release's configurations side by side, each run with its own output folder and log, which are
+# printed when both have ended.
+FUNCTION_PAIR_DEPENDS_metal = $(MIN_RANGE_DESIGN)
+FUNCTION_PAIR_DEPENDS_lp = $(LOW_POWER_DESIGN)
+
+function-pair-%: $$(FUNCTION_PAIR_DEPENDS_$$*) kit-update
+	mkdir -p build/ci
+	status=0; pids=; \
+	for level in $(LEVELS); do \
+	  signoff run signoff/$${level}_$*.toml --only lock,design,bench,mutants,coverage --out build/ci/function_$${level}_$* \
+	    -j $(THREADS) >build/ci/function_$${level}_$*.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	cat $(LEVELS:%=build/ci/function_%_$*.log); \
+	exit $$status
 
 # RELEASE 1.1: DETECTION BLANKING
 # The change's patches apply to a copy of the frozen sources, and the copy's design description names the copied
