@@ -450,3 +450,79 @@ R21, R25, R26 and R27 were found against the dropped bit.
      - None needed, since no new input bit is read. The metal
        configurations' allowances follow their netlists.
      - ``structure`` of both metal configurations
+
+Review of the power recovery
+----------------------------
+
+Release 1.4's plan was reviewed against the released specification, sign-off's
+power figures of release 1.3 and the kit's clock-gate cells. Findings R28 to
+R32 follow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R28
+     - The kit's gates (``slgcp``, ``lgcp``) sample their enable while the
+       clock is low. The bank command changes at rising edge t and the bank
+       inputs capture at t + 0.5. A gate on the rising-edge clock closes at
+       t on the old enable, so after an idle cycle the bank reads the
+       previous address and a fill writes old data to an old address, and
+       static timing passes it.
+     - serious
+     - The gates sit on the inverted clock that feeds the falling-edge
+       registers, enabled by the bank command of the same cycle.
+       ``memory_enable``, ``memory_read`` and ``memory_write`` stay ungated,
+       and the gate check is timed to the falling edge.
+     - the locked partition bench, which failed all 12 runs on a copy with
+       the gate on the rising-edge clock (``BENCH FAIL``, 6,000 errors in
+       ``workload``); the lockstep comparison; bank input class in the run
+       record *Power recovery of release 1.4*
+   * - R29
+     - ``BLANK_SECTOR`` and the commit status registers take the
+       synchronized configuration reset on a clock edge. Gated by the write
+       strobe alone, a configuration reset after writing ``ENABLE`` never
+       opens the gate, and rows stay blanked.
+     - serious
+     - A gate over a synchronously reset register opens on its load strobe
+       or on the synchronized reset.
+     - the locked blanking bench's run ``blank_reset``, which fired the
+       check on a copy gated by the write strobe alone; the lockstep
+       comparison's reset runs
+   * - R30
+     - With only the bank inputs (1.5 mW) and the low end of the clock tree
+       (1.0 mW) the partition reaches 17.34 mW against 17.0 mW. About
+       1.4 mW of the clock tree's 4.5 mW charges the clock pins and does not
+       shrink with the buffers.
+     - serious
+     - The CORDIC field ring is a planned change, and each lever is
+       measured at placement on the partition first.
+     - ``goals`` (``power_mw``) of both low-power configurations: 15.65 and
+       82.28 mW; power by unit in the run record
+   * - R31
+     - The benches compare beats with the model and equivalence compares a
+       netlist with its own RTL, so a pointer FIFO whose level logic moves
+       a ready or a fill request by one cycle passes every check.
+     - minor
+     - ``scripts/lockstep.py`` runs the release 1.3 and 1.4 RTL side by
+       side on every bench run and compares every port at every clock edge.
+       Each gate has a stale-use check in the RTL.
+     - ``make lockstep-LEVEL`` in CI and ``make signoff``, seen to fail on
+       copies with ``cell_ready`` and ``det_ready`` one cycle late
+   * - R32
+     - Leaf buffers sized to exactly the 150 ps clock-pin slew limit from
+       placement estimates give sinks a little over it after routing.
+     - minor
+     - Leaves aimed at 165 ps at the slow corner, which routes to about
+       100 ps at the typical corner.
+     - ``clocks`` of both low-power configurations: 99.6 and 102.4 ps
+
+Minor points taken into the plan: the output merge's buffers were already
+pointer-based, so only their clock-pin share could be saved; the shifting
+FIFO's last entry does not move on a pop; ``[frozen]`` does not compare macro
+sites, which the project's own check holds.

@@ -17,8 +17,9 @@ record *Release 1.0*), whose figures for the original layouts equal those of
 the earlier records, unless a row names another run. The ECO is covered at
 the end, and after it release 1.1, which adds a detection blanking sector to
 the top of the ECO by a functional ECO (the run record *Release 1.1*), the
-125 MHz grade of release 1.2, and release 1.3, which adds spare cells to
-release 1.1 and makes the minimum-range detect rule in metal only.
+125 MHz grade of release 1.2, release 1.3, which adds spare cells to
+release 1.1 and makes the minimum-range detect rule in metal only, and
+release 1.4, release 1.3's function laid out again for lower power.
 
 Outline and pins
 ----------------
@@ -713,3 +714,105 @@ top and 0.08 uW in each partition at the typical corner) and no switching
 power. The hand-off views are in ``build/handoff/LEVEL_spares/`` and
 ``build/handoff/LEVEL_metal/``, timed and extracted with the updated kit,
 each top over its own partition's views.
+
+Release 1.4: power recovery
+---------------------------
+
+Release 1.4 is release 1.3's 115 MHz product at lower power (configurations
+``segment_correlator_lp`` and ``scan_correlator_lp``). Both levels are laid
+out again from RTL whose only change is clock gating, on the updated kit,
+with clock trees built for power, and with spare clusters added after
+routing by release 1.3's spare stage. The function, ``ID`` (0x50534333,
+as release 1.3), the clocks, the outline, the macro sites and every pin
+with its layer and place are as in release 1.1 and 1.3, and every port
+behaves as in release 1.3 in every cycle (the run record *Power recovery
+of release 1.4*).
+
+.. list-table::
+   :header-rows: 1
+
+   * - power on the bench workload, typical corner
+     - release 1.3
+     - release 1.4
+   * - partition, each of the four
+     - 19.84 mW
+     - 15.65 mW
+   * - top's own cells and two-port SRAM
+     - 28.80 mW
+     - 19.68 mW
+   * - block
+     - 108.18 mW
+     - 82.28 mW
+
+Port budgets. The constraints and the port budgets of both levels are
+those of the clock, port budget and memory controller sections above, at
+115 MHz. Flat timing across both levels reads +0.925 ns of setup at the
+slow corner and +0.041 ns of hold at the fast corner in ``func`` (+0.215 ns
+of setup in ``shift``). The flat ``clk_core`` insertion is 4.099 ns and
+the skew over ``clk_core`` and ``clk_cfg`` 0.792 ns, against 0.8 ns
+(0.394 ns in release 1.3).
+
+Scan. The block keeps 24 chains on the same ports, with the same clock of
+each chain. The partition's four chains hold 706 flops each (701 or 702 in
+release 1.3), because the CORDIC's field ring and its pointers add 19
+flops, and the top's own chains hold 240 (``clk_cfg``), 529 to 531
+(``clk_core``) and 223 (``clk_det``) flops. ``test_mode`` holds every new
+clock gate open, as it does the released ones, so the shift and capture
+rules of the scan section are unchanged. The patterns of release 1.3 do
+not apply, since the netlists are new.
+
+Software. ``ID`` reads 0x50534333, as in release 1.3, because the function
+is the same. Software that must tell the two releases apart cannot do so by
+the register file.
+
+Spare map. The clusters follow the new placement, so their places differ
+from release 1.3's. ``spares/spares.txt`` and ``spares/centres.txt`` in
+each level's build folder give every spare with its cell and place, and
+``make check-spares-LEVEL_lp`` lists which are in use.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - clusters
+     - spares
+     - used
+     - farthest register from a cluster's centre
+   * - partition, each of the four
+     - 26
+     - 520
+     - none
+     - 129.5 um
+   * - top
+     - 38
+     - 760
+     - none
+     - 129.8 um
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, slow corner unless stated
+     - release 1.3
+     - release 1.4
+   * - setup slack of the top, ``func`` / ``shift``
+     - +0.319 / +0.197 ns
+     - +0.839 / +1.179 ns
+   * - hold slack of the top, fast corner
+     - +0.072 ns
+     - +0.084 ns
+   * - clock slew at the registers, typical corner
+     - 74 ps and 64 ps
+     - 100 ps and 102 ps
+   * - hold-fix cells, partition and top
+     - 0.45% and 1.64%
+     - 0.49% and 4.19%
+   * - static IR drop, summed over both levels
+     - 0.89 mV
+     - 0.88 mV
+   * - placed cells of the block
+     - 84,587
+     - 82,707
+
+The hand-off views are in ``build/handoff/LEVEL_lp/``, timed and extracted
+with the updated kit, the top over its own partition's views.

@@ -575,3 +575,169 @@ Budgets:
 * **Scan.** No flip-flop is added, so the chains and their patterns do not
   change. A later change that uses a spare flip-flop joins it to a chain
   between two registers of its own clock leaf.
+
+Power recovery: release 1.4
+---------------------------
+
+The radar line's next board runs the processor in a sealed enclosure and
+asks for the 115 MHz product at lower power, with release 1.3's function,
+``ID``, clock, outline and pins. Release 1.4 is a new implementation of
+both levels from synthesis on, like the speed grade, from RTL whose only
+changes gate clocks and change how storage is clocked (``eco/low_power/``,
+applied after the blanking and minimum-range patches). Releases 1.0 to 1.3
+stay as they are beside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - layout
+     - goal
+   * - ``segment_correlator_lp``
+     - partition, laid out again in release 1.1's outline and pins
+     - at most 17.0 mW on the workload
+   * - ``scan_correlator_lp``
+     - top over the partition above, in release 1.1's outline and pins
+     - at most 92.0 mW for the block, its four partitions included
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's power of release 1.3 (typical corner, the benches' workload
+run) is 19.84 mW for the partition and 108.18 mW for the block, of which
+28.80 mW are the top's own cells. Registers take half of it: 9.98 mW for
+the partition's 2,805 and 16.28 mW for the top's 3,630. A scan flip-flop's
+clock pin costs about 2.5 uW at 115 MHz whether its data changes or not
+(about 11 fJ an edge in the kit's Liberty), so a register clocked every
+cycle costs most of its power even when it holds. Only 41% of the
+partition's register clock edges and 7% of the top's were gated away on the
+workload.
+
+The largest holders of needless edges are:
+
+* the top's fill queues, four shifting FIFOs of three 65-bit entries
+  (780 registers, 4.5 mW) clocked every cycle, whose entries move on a pop;
+* the output merge's four buffers, pointer-based but ungated (544
+  registers);
+* the banks' input registers (``memory_address``, ``memory_data``, 292
+  registers), loaded on every falling edge while a bank is accessed about
+  one cycle in ten;
+* the CORDIC's cell fields, 11 bits carried unchanged down 15 stages
+  (165 registers);
+* the top's row records, row control and configuration registers (about
+  300 registers), which change once a row or once a scan.
+
+The clock trees are the other lever. Their leaves meet the kit's fanout of
+8 and reach the registers at 60 to 74 ps at the typical corner, half the
+150 ps limit, so their buffers are larger than the limit needs. The SRAMs
+are accessed only when needed, and the logic is small, so neither is a main
+lever.
+
+What changes
+~~~~~~~~~~~~
+
+* Storage is clocked only when it loads. The fill queues become pointer
+  FIFOs with a clock gate for each entry, enabled by its write select, and
+  the output merge's buffer entries and the row records get the same.
+  Per-row and per-scan registers are gated by their load strobes. Every
+  gate is the ``clock_gate`` wrapper, which test mode holds open.
+* A gate over a register with a synchronous reset opens on its load strobe
+  or on the synchronized reset, so that a reset of one domain alone still
+  clears it (``BLANK_SECTOR`` and the commit status).
+* The banks' input registers capture on the falling edge. The kit's gates
+  are latch-based and sample their enable while their clock is low, so a
+  gate on the rising-edge clock would close on the previous cycle's
+  command. Their gates sit on the inverted clock that feeds the
+  falling-edge registers, enabled by the bank command of the same cycle
+  (read or write for the address, write for the data), and
+  ``memory_enable``, ``memory_read`` and ``memory_write`` stay ungated.
+* The CORDIC's cell fields move into a ring of 16 gated entries, written
+  when a valid cell enters and read 15 advances later by a pointer of its
+  own, so that the read is a plain 16-way multiplexer from registers.
+* The scheduler's tag addresses are gated by a correlated cell's advance.
+  Its fill data was gated already.
+* The clock trees are built for power: leaves of eight sinks aimed at a
+  slower edge, and each gate placed at the median of its registers before
+  the tree is built, so that its gated group hangs under it.
+* Not changed: the function and every port's behaviour in every cycle,
+  ``CORDIC_ITERATIONS`` (16), the latency of 24 cycles, throughput, the
+  SRAMs, the supply, and the power analysis (corner, workload and window as
+  released). Outlines, macro sites and pins are release 1.1's, and release
+  1.3's spare stage adds the spare clusters after routing under the 150 um
+  rule.
+
+Derivation of the goals
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The goals take 14% off the partition (17.0 mW) and 15% off the block
+(92.0 mW). The saving of each lever follows from its registers' clock pins
+and the share of edges it removes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - lever
+     - estimate
+     - derivation
+   * - bank inputs
+     - 1.5 mW a partition
+     - 292 registers at about 5.8 uW, nine edges in ten removed
+   * - CORDIC fields
+     - 0.7 mW a partition
+     - 165 registers at 5.5 uW, 15 of 16 edges removed, less the ring's
+       16 gates and pointers
+   * - partition clock tree
+     - 0.8 to 1.5 mW
+     - 4.5 mW, of which about 1.4 mW charges the 2,805 clock pins and does
+       not shrink with the buffers
+   * - fill queues
+     - 3.8 mW
+     - 780 registers, their clock pins and the shifting data
+   * - output buffers
+     - 1.2 mW
+     - the clock-pin share of 544 registers
+   * - row and configuration registers
+     - 0.8 mW
+     - about 300 registers, nearly every edge removed
+   * - top clock tree
+     - about 1 mW
+     - as for the partition, on 6.6 mW
+
+That gives 15.9 to 16.6 mW for the partition and about 22 mW of the top's
+own, 86 to 90 mW for the block. With only the bank inputs and the low end
+of the tree, the partition would reach 17.34 mW, over its goal, so the
+CORDIC ring is a planned change and not an option, and each lever is
+measured at placement on the partition before the top is built on it.
+
+The release 1.4 run measured 15.65 mW for the partition and 82.28 mW for
+the block, 19.68 mW of it the top's own (the run record *Power recovery of
+release 1.4*). The clock trees gave more than estimated (1.5 mW in the
+partition, 2.8 mW at the top), and the bank gates also cut the SRAMs' own
+pin power by 0.78 mW.
+
+Budgets
+~~~~~~~
+
+* **Timing.** Every released limit at 115 MHz in both modes and at both
+  corners, flat ``clk_core`` insertion at most 5.1 ns and skew at most
+  0.8 ns. A gate's enable is timed to the gate's clock pin, which comes
+  earlier than its registers' clocks, so enables come from registers or
+  short decodes.
+* **Clock slew.** Leaves aimed at 165 ps at the slow corner, at which the
+  tree is built, which routes to about 100 ps at the typical corner, against
+  the 150 ps limit there.
+* **Hold fixing and drop.** Hold-fix cells under 10% of cell area, 15 mV a
+  level and 30 mV summed.
+* **Throughput and latency.** At least 0.8, and 24 cycles, as released.
+
+Verification
+~~~~~~~~~~~~
+
+The benches that signed off release 1.3 judge release 1.4 unchanged, with
+its mutants and coverage. A gate must not move a port by a cycle, which a
+bench that checks beats against the model cannot see, so
+``scripts/lockstep.py`` runs the release 1.3 and 1.4 RTL of each level
+under the same bench on every bench run, the resets of each domain alone
+included, and compares every port at every edge of the level's clocks,
+valid or not. Each new gate has a simulation-only check beside it that
+every value read from a gated register equals an ungated copy's.

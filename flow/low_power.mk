@@ -119,3 +119,12 @@ LP_PATH_STAGE ?= place
 paths-%_lp:
 	FLOW_PATH_STAGE=$(LP_PATH_STAGE) $(call lp_env,$*) $(PNR) -exit -no_init -threads $(PNR_THREADS) \
 	  -log $(call lp_base,$*)/$(LP_PATH_STAGE)/path_classes.log flow/lib/path_classes.tcl
+
+# POWER AT A STAGE
+# make power-LEVEL_lp LP_POWER_STAGE=cts writes base/STAGE/power_typ.rpt, with the release 1.3 spare base's workload
+# activity where the pin names match.
+LP_POWER_STAGE ?= cts
+power-%_lp:
+	FLOW_POWER_STAGE=$(LP_POWER_STAGE) FLOW_POWER_ACTIVITY=build/signoff/$*_spares/activity/activity.tcl \
+	  $(call lp_env,$*) $(PNR) -exit -no_init -threads $(PNR_THREADS) \
+	  -log $(call lp_base,$*)/$(LP_POWER_STAGE)/power.log flow/lib/stage_power.tcl

@@ -382,6 +382,60 @@ Runs
      - 0
      - 0
      - 8,622,551 die
+   * - ``019-power-recovery``
+     - segment_correlator lp, release 1.3 RTL, tree for power
+     - sign-off
+     - +1.012
+     - 0
+     - +0.058
+     - 0
+     - 0
+     - 1,625,136 die
+   * - ``019-power-recovery``
+     - segment_correlator lp, first patch
+     - sign-off
+     - +1.066
+     - 0
+     - +0.060
+     - 0
+     - 0
+     - 1,625,136 die
+   * - ``019-power-recovery``
+     - scan_correlator lp, first (gate-level runs failed)
+     - sign-off
+     - +0.739
+     - 0
+     - +0.024
+     - 0
+     - 0
+     - 8,622,551 die
+   * - ``019-power-recovery``
+     - scan_correlator lp, clk_cfg balanced ahead
+     - sign-off
+     - +0.948
+     - 0
+     - -0.034
+     - 0
+     - 0
+     - 8,622,551 die
+   * - ``019-power-recovery``
+     - segment_correlator lp
+     - sign-off
+     - +0.943
+     - 0
+     - +0.033
+     - 0
+     - 0
+     - 1,625,136 die
+   * - ``019-power-recovery``
+     - scan_correlator lp, after the hold ECO
+     - sign-off
+     - +0.839
+     - 0
+     - +0.084
+     - 0
+     - 0
+     - 8,622,551 die
 
 The pictures in this folder are written by ``flow/lib/picture.tcl``
 (``make picture-LEVEL`` after placement, and with ``FLOW_PICTURE_STAGE=final``
@@ -391,7 +445,9 @@ same script with ``FLOW_BUILD=build/LEVEL_eco``, the picture of the top
 of release 1.1 with ``FLOW_BUILD=build/scan_correlator_blanking``, and those
 of the 125 MHz grade with ``make picture-LEVEL_125``, and those of release
 1.3 with ``make picture-LEVEL_spares`` and ``picture-LEVEL_metal`` (256
-colours), which also write the spare maps ``*_spares_map.png``. The
+colours), which also write the spare maps ``*_spares_map.png``, and
+those of release 1.4 with ``make picture-LEVEL_lp`` (256 colours, spare
+maps ``*_lp_map.png``). The
 sign-off excerpts ``*_signoff.txt`` are the check lines of each
 configuration's whole run in the release run (release 1.0 for the four
 configurations it had, release 1.1 for the changed top). Those of the

@@ -7,8 +7,8 @@ set repair_dont_use $kit_banned_cells
 set pin_def $::env(FLOW_PIN_DEF)
 
 # CLOCK TREE
-# Leaves drive eight sinks at a slower edge, about 120 ps at the typical corner, which is 165 ps at the slow corner
-# that the tree is built at. Each clock gate goes to the middle of its own registers before the tree is built.
+# Leaves drive eight sinks at a slower edge, aimed at 165 ps at the slow corner that the tree is built at, which
+# routes to about 100 ps at the typical corner. Each clock gate goes to the median of its own registers first.
 set clock_max_slew 0.165
 set clock_gates_at_sinks 1
 source [file join [file dirname [info script]] .. lib clock_power.tcl]
