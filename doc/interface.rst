@@ -468,7 +468,7 @@ write.
    * - 0x00
      - ``ID``
      - RO
-     - [31:0] 0x50534331 in release 1.0, 0x50534332 in release 1.1, 0x50534333 in release 1.3
+     - [31:0] 0x50534331 in release 1.0, 0x50534332 in release 1.1, 0x50534333 in releases 1.3 and 1.4
      - 
    * - 0x04
      - ``CONTROL``
@@ -657,7 +657,10 @@ do not change, and a blanked row still reports every ``detect`` bit at 0.
 Only the layouts of the metal-only change have the rule (sign-off
 configurations ``segment_correlator_metal`` and ``scan_correlator_metal``),
 and there ``ID`` reads 0x50534333. The spare-cell base of release 1.3 and
-every earlier layout keep the rule of release 1.1 and their ``ID``.
+every earlier layout keep the rule of release 1.1 and their ``ID``. The
+low-power implementation of release 1.4 (``segment_correlator_lp`` and
+``scan_correlator_lp``) has the rule and ``ID`` 0x50534333 too, and every
+port of it behaves as in release 1.3 in every cycle.
 
 Resets
 ~~~~~~
