@@ -83,5 +83,7 @@ $(HANDOFF_KIT_UPDATE): $(KIT_UPDATE)/summary.txt
 handoff-eco: $(LAYOUT_LEVELS:%=handoff-%_eco)
 handoff-grade: $(LAYOUT_LEVELS:%=handoff-%_125)
 handoff-release13: $(LAYOUT_LEVELS:%=handoff-%_spares) $(LAYOUT_LEVELS:%=handoff-%_metal)
-handoff: $(LAYOUT_LEVELS:%=handoff-%) handoff-eco handoff-scan_correlator_blanking handoff-grade handoff-release13
-.PHONY: handoff handoff-eco handoff-grade handoff-release13
+handoff-release14: $(LAYOUT_LEVELS:%=handoff-%_lp)
+handoff: $(LAYOUT_LEVELS:%=handoff-%) handoff-eco handoff-scan_correlator_blanking handoff-grade handoff-release13 \
+  handoff-release14
+.PHONY: handoff handoff-eco handoff-grade handoff-release13 handoff-release14
