@@ -133,7 +133,7 @@ Levers measured at placement
 
 The clock tree was judged first on the partition, with release 1.3's RTL in
 the low-power flow, at the clock-tree stage on placement estimates
-(``flow/lib/stage_power.tcl``: typical corner, workload activity from the
+(``flow/lib/stage_power.tcl``, ``make power-LEVEL_lp``: typical corner, workload activity from the
 release 1.3 sign-off run where pin names match). Every variant started from
 the same placed database.
 

@@ -436,6 +436,24 @@ Runs
      - 0
      - 0
      - 8,622,551 die
+   * - ``020-release-1.4``
+     - segment_correlator lp
+     - release sign-off
+     - +0.943
+     - 0
+     - +0.033
+     - 0
+     - 0
+     - 1,625,136 die
+   * - ``020-release-1.4``
+     - scan_correlator lp
+     - release sign-off
+     - +0.839
+     - 0
+     - +0.084
+     - 0
+     - 0
+     - 8,622,551 die
 
 The pictures in this folder are written by ``flow/lib/picture.tcl``
 (``make picture-LEVEL`` after placement, and with ``FLOW_PICTURE_STAGE=final``
@@ -454,4 +472,5 @@ configurations it had, release 1.1 for the changed top). Those of the
 125 MHz grade are written from the ``report.json`` of each run of release
 1.2, one line a check in the order of its time, because the two streams of
 that run share one log. Those of release 1.3's four configurations are the
-check lines of each run's own log in the release 1.3 run.
+check lines of each run's own log in the release 1.3 run, and those of
+release 1.4's two those of the release 1.4 run, with its figures line.
