@@ -15,6 +15,7 @@ include tools/tools.mk
 -include flow/grade.mk
 -include flow/spares.mk
 -include flow/low_power.mk
+-include flow/compact.mk
 include flow/handoff.mk
 include scripts/checks.mk
 
@@ -333,6 +334,16 @@ lockstep-%: $(MIN_RANGE_DESIGN) $(LOW_POWER_DESIGN)
 	  -j $(THREADS)
 
 .PHONY: low-power-sources
+
+# RELEASE 1.5: AREA RECOVERY
+# The compact levels are laid out from the low-power copy's netlists, so their function checks are those of the
+# low-power configurations with the compact design descriptions.
+function-%_compact: $(LOW_POWER_DESIGN) kit-update
+	signoff run signoff/$*_compact.toml --only lock,design,bench,mutants,coverage --out build/ci/function_$*_compact \
+	  -j $(THREADS)
+
+design-%_compact: $(LOW_POWER_DESIGN) kit-update
+	signoff run signoff/$*_compact.toml --only lock,design --out build/ci/design_$*_compact -j $(THREADS)
 
 # SIGN-OFF
 # Every layout is built first: each level from its sources to GDS, the kit-update ECO of both levels on their routed

@@ -426,3 +426,75 @@ lp-own-checks: kit-update
 	exit $$status
 
 .PHONY: lp-own-checks
+
+# OWN CHECKS ON RELEASE 1.5
+# The compact layouts of both levels and their sign-off runs, each check in a folder of its own. The floorplan checks
+# hold the utilization as the placer counts it, the placed density beside the macros, the macro sites of the compact
+# floorplan, and every pin's edge and order against release 1.4 (and the partition's layer and pitch too).
+COMPACT_CHECKS = $(CHECKS_BUILD)/compact
+COMPACT_PARTITION_LEF = build/segment_correlator_compact/views/segment_correlator.lef
+COMPACT_PARTITION_LEFS = $(KIT_LEF) $(call SRAM_LEF,RM_IHPSG13_1P_512x64_c2_bm_bist)
+COMPACT_TOP_LEFS = $(KIT_LEF) $(call SRAM_LEF,RM_IHPSG13_2P_512x32_c2_bm_bist) $(COMPACT_PARTITION_LEF)
+COMPACT_LEFS_segment_correlator = $(COMPACT_PARTITION_LEFS)
+COMPACT_LEFS_scan_correlator = $(COMPACT_TOP_LEFS)
+COMPACT_UTILIZATION_segment_correlator = 68       # cells and banks before scan over the core
+COMPACT_DENSITY_segment_correlator = 85           # the placer's target density
+COMPACT_DENSITY_scan_correlator = 60
+COMPACT_PITCH_segment_correlator = --pitch
+compact_def = build/$1_compact/final/final.def
+compact_layout = RESET_DESIGN_segment_correlator=build/low_power/designs/segment_correlator.json \
+  RESET_DESIGN_scan_correlator=build/low_power/design.json \
+  SCAN_NETLIST_segment_correlator=build/segment_correlator_compact/final/final.v \
+  SCAN_CHAINS_segment_correlator=build/segment_correlator_compact/base/place/scan.json \
+  SCAN_NETLIST_scan_correlator=build/scan_correlator_compact/final/final.v \
+  SCAN_CHAINS_scan_correlator=build/scan_correlator_compact/base/place/scan.json \
+  RESET_NETLISTS_segment_correlator=build/segment_correlator_lp/synth/synth.v \
+  RESET_NETLISTS_scan_correlator='build/segment_correlator_lp/synth/synth.v build/scan_correlator_lp/synth/synth.v' \
+  HOLD_DEF_segment_correlator=$(call compact_def,segment_correlator) \
+  HOLD_DEF_scan_correlator=$(call compact_def,scan_correlator) \
+  HOLD_LEFS_scan_correlator='$(COMPACT_TOP_LEFS)' \
+  ECO_DEF_segment_correlator=$(call compact_def,segment_correlator) \
+  ECO_DEF_scan_correlator=$(call compact_def,scan_correlator) \
+  IR_TOP=scan_correlator_compact IR_PARTITION=segment_correlator_compact \
+  FLAT_NETLIST_segment_correlator=$(SIGNOFF_OUT)/segment_correlator_compact/layout/final.v \
+  FLAT_NETLIST_scan_correlator=$(SIGNOFF_OUT)/scan_correlator_compact/layout/final.v \
+  FLAT_PARASITICS_segment_correlator=$(SIGNOFF_OUT)/segment_correlator_compact/parasitics \
+  FLAT_PARASITICS_scan_correlator=$(SIGNOFF_OUT)/scan_correlator_compact/parasitics \
+  CHECKS_BUILD=$(COMPACT_CHECKS)
+
+check-utilization-%_compact:
+	$(PYTHON) scripts/compact_check.py utilization --area-report build/$*_compact/base/floorplan/area.rpt \
+	  --def $(call compact_def,$*) $(if $(COMPACT_UTILIZATION_$*),--target $(COMPACT_UTILIZATION_$*))
+
+check-density-%_compact:
+	$(PYTHON) scripts/compact_check.py density --def $(call compact_def,$*) --lef $(COMPACT_LEFS_$*) \
+	  --limit $(COMPACT_DENSITY_$*)
+
+check-pins-%_compact:
+	$(PYTHON) scripts/compact_check.py pins --reference build/$*_lp/final/final.def --def $(call compact_def,$*) \
+	  $(COMPACT_PITCH_$*)
+
+check-macros-%_compact:
+	$(PYTHON) scripts/compact_check.py macros --level $* --def $(call compact_def,$*) --lef $(COMPACT_LEFS_$*)
+
+compact_check = mkdir -p $(COMPACT_CHECKS)/$1 && $(MAKE) --no-print-directory $2 $(compact_layout) 2>&1 \
+  | tee $(COMPACT_CHECKS)/$1/check.log || status=1;
+
+compact-own-checks: kit-update
+	status=0; \
+	$(foreach level,$(CHECK_LEVELS),\
+	  $(call compact_check,spares_$(level),check-spares-$(level)_compact) \
+	  $(call compact_check,banned_$(level),check-eco-banned-$(level)) \
+	  $(call compact_check,macros_$(level),check-macros-$(level)_compact) \
+	  $(call compact_check,utilization_$(level),check-utilization-$(level)_compact) \
+	  $(call compact_check,density_$(level),check-density-$(level)_compact) \
+	  $(call compact_check,pins_$(level),check-pins-$(level)_compact) \
+	  $(call compact_check,hold_$(level),check-hold-$(level)) \
+	  $(call compact_check,scan_shift_$(level),check-scan-$(level)) \
+	  $(call compact_check,reset_x_$(level),check-reset-$(level))) \
+	$(call compact_check,ir,check-ir) \
+	$(call compact_check,flat_timing,check-flat-timing) \
+	$(call compact_check,flat_clock,check-flat-clock) \
+	exit $$status
+
+.PHONY: compact-own-checks

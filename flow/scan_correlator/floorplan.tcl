@@ -43,20 +43,26 @@ foreach segment $segments {
 set buffer [instances_of $buffer_master]
 set buffer_height [microns [[[ord::get_db] findMaster $buffer_master] getHeight]]
 set buffer_y [expr {floor(($core_margin_y + $core_height - $buffer_height) / 0.42) * 0.42}]
-place_macro -macro_name $buffer -location [list $core_margin_x $buffer_y] -orientation R0 -exact
+set buffer_x [snap [expr {$core_margin_x + $buffer_offset}] $site_width]
+place_macro -macro_name $buffer -location [list $buffer_x $buffer_y] -orientation R0 -exact
 cut_rows -halo_width_x $block_halo -halo_width_y $block_halo
 
 # PINS
 # A grade that drops into the released top's place on the chip takes every pin from that top's DEF. Otherwise the
 # clocks go at the south end of the west edge, then resets and scan. The configuration and detector ports stand
 # beside the spine below the buffer, the detector's nearest to it. The margin beside the buffer holds about 16
-# tracks, too few to lead their wires down into the spine.
+# tracks, too few to lead their wires down into the spine, unless the buffer stands further east.
 if {[info exists pin_def]} {
   copy_pins $pin_def
 } else {
   set spine_bottom [expr {$core_margin_y + $block_height}]
+  if {$west_pins_above_buffer} {
+    set west_top [expr {$die_height - $pin_edge_margin}]
+  } else {
+    set west_top [expr {$buffer_y - $buffer_halo}]
+  }
   spread_groups left $west_south_groups $pin_edge_margin [expr {$spine_bottom - $pin_edge_margin}]
-  spread_groups left $west_north_groups [expr {$spine_bottom + $pin_edge_margin}] [expr {$buffer_y - $buffer_halo}]
+  spread_groups left $west_north_groups [expr {$spine_bottom + $pin_edge_margin}] $west_top
   spread_groups right $east_groups [expr {$spine_bottom + $pin_edge_margin}] [expr {$die_height - $pin_edge_margin}]
   set die_middle [expr {$die_width / 2}]
   spread_groups top $north_groups [expr {$die_middle - $north_pin_span / 2}] [expr {$die_middle + $north_pin_span / 2}]

@@ -18,6 +18,7 @@ set block_channel 38.4                  ;# between partitions, 40 at most
 set spine_height 400.68
 set block_halo 9.6
 set buffer_halo 9.6
+set buffer_offset 0.0                    ;# from the west edge of the core
 
 # PINS
 set edge_pin_layer Metal3
@@ -43,6 +44,7 @@ set north_groups {
   {conv_valid conv_ready conv_last conv_row conv_data}
 }
 set north_pin_span 200.0
+set west_pins_above_buffer 0
 
 # POWER GRID
 set rail_width 0.44

@@ -63,6 +63,20 @@ foreach bank $banks orient {MX R0 MX R0} space [list $bank_channel $bank_gap $ba
 }
 cut_rows -halo_width_x $bank_halo_x -halo_width_y $bank_halo_y
 
+# REPEATER STRIPS
+# The strips beside the listed banks carry the wires between the stack and the north band. Soft blockages keep the
+# placer's logic out of them, and leave them to the repeaters that repair places later.
+set core_left [expr {round($core_margin_x * [dbu])}]
+set core_right [expr {round(($core_margin_x + $core_width) * [dbu])}]
+set halo [expr {round($bank_halo_x * [dbu])}]
+foreach index $repeater_strips {
+  set box [[$block findInst [lindex $banks $index]] getBBox]
+  foreach {left right} [list $core_left [expr {[$box xMin] - $halo}] [expr {[$box xMax] + $halo}] $core_right] {
+    set blockage [odb::dbBlockage_create $block $left [$box yMin] $right [$box yMax]]
+    $blockage setSoft
+  }
+}
+
 # PINS
 # Every port is on the north edge. Sources in the west of the spine (cells, rows, settings) come west of the clock,
 # fill and results east of it, so that each bus runs straight down from the spine.

@@ -15,6 +15,7 @@ set bank_channel 90.72                 ;# between the pin edges of a facing pair
 set bank_gap 7.56                       ;# between back-to-back banks, all halo
 set bank_halo_x 10.08
 set bank_halo_y 3.78
+set repeater_strips {}                 ;# banks whose side strips take repeaters only
 
 # PINS
 set pin_layer Metal4

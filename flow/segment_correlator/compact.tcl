@@ -1,0 +1,19 @@
+# RELEASE 1.4
+# The compact partition starts from the low-power settings and replaces only what the new outline changes.
+source [file join [file dirname [info script]] low_power.tcl]
+
+# FLOORPLAN
+# Cells and banks before scan fill 68% of the core, 1:1.5, with the bank stack centred across it. The pins go back
+# to the north edge in their released order, layer, pitch and clock spacing, at the positions of the new width.
+unset die_size pin_def
+set target_utilization 0.68
+
+# PLACEMENT
+# Scan, the clock tree and repair bring the cells beside the stack to about 71% of the area that they can use, so
+# the placer aims a little above that.
+set place_density 0.85
+
+# REPEATER STRIPS
+# Beside banks 2 and 3 the strips carry the read select's lanes and the write data north, so they hold repeaters
+# only. The capture registers and each bank's lane select stay in the pin channels.
+set repeater_strips {2 3}
