@@ -109,7 +109,7 @@ ci-equiv: place-segment_correlator
 
 test: model-test $(addprefix function-,$(LEVELS)) blanking-model-test function-scan_correlator_blanking ci-synth \
   ci-place ci-equiv ci-grade min-range-model-test function-pair-metal function-pair-lp lockstep-segment_correlator \
-  lockstep-scan_correlator
+  lockstep-scan_correlator ci-compact
 
 # Both levels of a release's configurations side by side, each run with its own output folder and log, which are
 # printed when both have ended.
@@ -337,7 +337,7 @@ lockstep-%: $(MIN_RANGE_DESIGN) $(LOW_POWER_DESIGN)
 
 # RELEASE 1.5: AREA RECOVERY
 # The compact levels are laid out from the low-power copy's netlists, so their function checks are those of the
-# low-power configurations with the compact design descriptions.
+# low-power configurations, under the compact configurations' names.
 function-%_compact: $(LOW_POWER_DESIGN) kit-update
 	signoff run signoff/$*_compact.toml --only lock,design,bench,mutants,coverage --out build/ci/function_$*_compact \
 	  -j $(THREADS)
@@ -345,16 +345,22 @@ function-%_compact: $(LOW_POWER_DESIGN) kit-update
 design-%_compact: $(LOW_POWER_DESIGN) kit-update
 	signoff run signoff/$*_compact.toml --only lock,design --out build/ci/design_$*_compact -j $(THREADS)
 
+# CI checks the lock and design descriptions of both compact configurations. The RTL is release 1.4's, whose bench,
+# mutant and coverage checks CI already runs; the layouts need the full routed flow and are left to make signoff.
+ci-compact: design-segment_correlator_compact design-scan_correlator_compact
+
+.PHONY: ci-compact
+
 # SIGN-OFF
 # Every layout is built first: each level from its sources to GDS, the kit-update ECO of both levels on their routed
 # databases, the blanking change of release 1.1 on the top's ECO database, the 125 MHz grade of both levels, whose top
 # takes its pins from release 1.1, release 1.3's spare bases and metal-only changes of both levels with the changed
-# copy's netlists, which are the references for equivalence, and release 1.4's low-power levels. The sign-off runs
-# then go in four streams side by side: the levels built from sources, the changes of releases 1.0 and 1.1 on routed
-# databases, release 1.3's and release 1.4's, each partition ahead of its top because the top's run needs the
-# partition's verdict on the same GDS. Each run's printed verdict is kept in a log of its own. The released layouts
-# are compared with those of releases 1.1 to 1.3, and the project's own checks and the hand-off views follow. Every
-# step runs, and the target fails if any of them failed.
+# copy's netlists, which are the references for equivalence, release 1.4's low-power levels and release 1.5's
+# compact levels. The sign-off runs then go in four streams side by side: the levels built from sources, the changes
+# of releases 1.0 and 1.1 on routed databases, release 1.3's, and releases 1.4 and 1.5 together, each partition ahead
+# of its top because the top's run needs the partition's verdict on the same GDS. Each run's printed verdict is kept
+# in a log of its own. The released layouts are compared with those of releases 1.1 to 1.4, and the project's own
+# checks and the hand-off views follow. Every step runs, and the target fails if any of them failed.
 SIGNOFF_STREAM_JOBS = 4
 SIGNOFF_LOGS = build/signoff_logs
 SIGNOFF_LAYOUTS = final-segment_correlator views-segment_correlator final-scan_correlator eco-segment_correlator \
@@ -362,7 +368,8 @@ SIGNOFF_LAYOUTS = final-segment_correlator views-segment_correlator final-scan_c
   build/segment_correlator_125/final/final.gds build/scan_correlator_125/final/final.gds \
   spares-segment_correlator views-segment_correlator_spares spares-scan_correlator \
   metal-segment_correlator views-segment_correlator_metal metal-scan_correlator $(METAL_SYNTH) \
-  lp-segment_correlator views-segment_correlator_lp lp-scan_correlator
+  lp-segment_correlator views-segment_correlator_lp lp-scan_correlator \
+  compact-segment_correlator views-segment_correlator_compact compact-scan_correlator
 
 signoff-levels:
 	mkdir -p $(SIGNOFF_LOGS); status=0; \
@@ -387,14 +394,14 @@ signoff-release13:
 
 signoff-release14:
 	mkdir -p $(SIGNOFF_LOGS); status=0; \
-	for name in segment_correlator_lp scan_correlator_lp; do \
+	for name in segment_correlator_lp scan_correlator_lp segment_correlator_compact scan_correlator_compact; do \
 	  signoff run signoff/$$name.toml -j $(SIGNOFF_STREAM_JOBS) 2>&1 | tee $(SIGNOFF_LOGS)/$$name.log || status=1; \
 	done; \
 	exit $$status
 
-# The final DEF and GDS of every released configuration, byte for byte as releases 1.1 to 1.3 built them.
+# The final DEF and GDS of every released configuration, byte for byte as releases 1.1 to 1.4 built them.
 check-release-layouts:
-	sha256sum --check runs/release_1.1.sha256 runs/release_1.2.sha256 runs/release_1.3.sha256
+	sha256sum --check runs/release_1.1.sha256 runs/release_1.2.sha256 runs/release_1.3.sha256 runs/release_1.4.sha256
 
 signoff: $(SIGNOFF_LAYOUTS)
 	status=0; \
@@ -407,6 +414,7 @@ signoff: $(SIGNOFF_LAYOUTS)
 	$(MAKE) -k grade-own-checks || status=1; \
 	$(MAKE) -k release13-own-checks || status=1; \
 	$(MAKE) -k lp-own-checks || status=1; \
+	$(MAKE) -k compact-own-checks || status=1; \
 	$(MAKE) handoff || status=1; \
 	exit $$status
 

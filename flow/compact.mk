@@ -117,3 +117,12 @@ COMPACT_PATH_STAGE ?= place
 paths-%_compact:
 	FLOW_PATH_STAGE=$(COMPACT_PATH_STAGE) $(call compact_env,$*) $(PNR) -exit -no_init -threads $(PNR_THREADS) \
 	  -log $(call compact_base,$*)/$(COMPACT_PATH_STAGE)/path_classes.log flow/lib/path_classes.tcl
+
+# CONGESTION MAP
+# make congestion-LEVEL_compact writes base/place/congestion.png, and for the partition a close view of the pin
+# channels' west mouths into the side strips.
+COMPACT_MAP_AREA_segment_correlator = 0 150 300 1050
+congestion-%_compact:
+	QT_QPA_PLATFORM=offscreen $(if $(COMPACT_MAP_AREA_$*),FLOW_MAP_AREA='$(COMPACT_MAP_AREA_$*)') $(call compact_env,$*) \
+	  $(OPENROAD) -exit -no_init -threads $(PNR_THREADS) -log $(call compact_base,$*)/place/congestion.log \
+	  flow/lib/congestion_map.tcl

@@ -6,13 +6,13 @@
 HANDOFF_DIR ?= $(BUILD)/handoff
 KIT_UPDATE ?= $(BUILD)/kit_update
 HANDOFF_LEVELS := $(LAYOUT_LEVELS) $(LAYOUT_LEVELS:%=%_eco) scan_correlator_blanking $(LAYOUT_LEVELS:%=%_125) \
-  $(LAYOUT_LEVELS:%=%_spares) $(LAYOUT_LEVELS:%=%_metal) $(LAYOUT_LEVELS:%=%_lp)
+  $(LAYOUT_LEVELS:%=%_spares) $(LAYOUT_LEVELS:%=%_metal) $(LAYOUT_LEVELS:%=%_lp) $(LAYOUT_LEVELS:%=%_compact)
 HANDOFF_VIEWS := slow typ fast
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
-handoff_level = $(patsubst %_lp,%,$(patsubst %_metal,%,$(patsubst %_spares,%,$(patsubst %_125,%,$(patsubst %_blanking,%,$(patsubst %_eco,%,$1))))))
-handoff_eco = $(filter %_eco %_blanking %_125 %_spares %_metal %_lp,$1)
+handoff_level = $(patsubst %_compact,%,$(patsubst %_lp,%,$(patsubst %_metal,%,$(patsubst %_spares,%,$(patsubst %_125,%,$(patsubst %_blanking,%,$(patsubst %_eco,%,$1)))))))
+handoff_eco = $(filter %_eco %_blanking %_125 %_spares %_metal %_lp %_compact,$1)
 handoff_grade = $(if $(filter %_125,$1),CORE_PERIOD_NS=$(GRADE_PERIOD_NS))
 
 # Cell Liberty, extraction rules and wire values, from the kit or from its update.
@@ -76,7 +76,7 @@ $(foreach name,$(HANDOFF_LEVELS),$(eval $(call handoff_rules,$(name))))
 # its target.
 $(foreach name,$(HANDOFF_LEVELS),$(eval $(BUILD)/$(name)/final/final.v: $(BUILD)/$(name)/final/final.odb))
 $(foreach name,segment_correlator segment_correlator_eco segment_correlator_125 segment_correlator_spares \
-  segment_correlator_metal,\
+  segment_correlator_metal segment_correlator_lp segment_correlator_compact,\
   $(eval $(call handoff_block_views,$(HANDOFF_DIR)/$(name)): $(HANDOFF_DIR)/$(name)/MANIFEST.txt))
 $(HANDOFF_KIT_UPDATE): $(KIT_UPDATE)/summary.txt
 
@@ -84,6 +84,7 @@ handoff-eco: $(LAYOUT_LEVELS:%=handoff-%_eco)
 handoff-grade: $(LAYOUT_LEVELS:%=handoff-%_125)
 handoff-release13: $(LAYOUT_LEVELS:%=handoff-%_spares) $(LAYOUT_LEVELS:%=handoff-%_metal)
 handoff-release14: $(LAYOUT_LEVELS:%=handoff-%_lp)
+handoff-release15: $(LAYOUT_LEVELS:%=handoff-%_compact)
 handoff: $(LAYOUT_LEVELS:%=handoff-%) handoff-eco handoff-scan_correlator_blanking handoff-grade handoff-release13 \
-  handoff-release14
-.PHONY: handoff handoff-eco handoff-grade handoff-release13 handoff-release14
+  handoff-release14 handoff-release15
+.PHONY: handoff handoff-eco handoff-grade handoff-release13 handoff-release14 handoff-release15

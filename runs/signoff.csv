@@ -137,6 +137,22 @@ segment_correlator_125,setup_slack_ns,0.551005
 segment_correlator_125,synth_cells,10964
 segment_correlator_125,timed_endpoints,12122
 segment_correlator_125,wire_length_um,1.03928e+06
+segment_correlator_compact,bench_cordic_iterations,16
+segment_correlator_compact,bench_latency_cycles,24
+segment_correlator_compact,bench_throughput,1
+segment_correlator_compact,cell_area_um2,306625
+segment_correlator_compact,core_area_um2,1.21516e+06
+segment_correlator_compact,die_area_um2,1.24974e+06
+segment_correlator_compact,excepted_endpoints,4
+segment_correlator_compact,exceptions,3
+segment_correlator_compact,hold_slack_ns,0.036743
+segment_correlator_compact,latency_beyond_cordic_cycles,8
+segment_correlator_compact,period_ns,8.695
+segment_correlator_compact,power_mw,15.7563
+segment_correlator_compact,setup_slack_ns,0.542198
+segment_correlator_compact,synth_cells,11238
+segment_correlator_compact,timed_endpoints,12264
+segment_correlator_compact,wire_length_um,1.01487e+06
 segment_correlator_eco,bench_cordic_iterations,16
 segment_correlator_eco,bench_latency_cycles,24
 segment_correlator_eco,bench_throughput,1

@@ -56,11 +56,7 @@ if {[info exists pin_def]} {
   copy_pins $pin_def
 } else {
   set spine_bottom [expr {$core_margin_y + $block_height}]
-  if {$west_pins_above_buffer} {
-    set west_top [expr {$die_height - $pin_edge_margin}]
-  } else {
-    set west_top [expr {$buffer_y - $buffer_halo}]
-  }
+  set west_top [expr {$buffer_y - $buffer_halo + $west_pins_above_buffer}]
   spread_groups left $west_south_groups $pin_edge_margin [expr {$spine_bottom - $pin_edge_margin}]
   spread_groups left $west_north_groups [expr {$spine_bottom + $pin_edge_margin}] $west_top
   spread_groups right $east_groups [expr {$spine_bottom + $pin_edge_margin}] [expr {$die_height - $pin_edge_margin}]

@@ -44,7 +44,7 @@ set north_groups {
   {conv_valid conv_ready conv_last conv_row conv_data}
 }
 set north_pin_span 200.0
-set west_pins_above_buffer 0
+set west_pins_above_buffer 0.0           ;# how far the west pins reach above the buffer's halo
 
 # POWER GRID
 set rail_width 0.44
