@@ -37,7 +37,7 @@ inputs_abstract = $(FLOW_LIB) flow/$1/setup.tcl flow/$1/abstract.tcl $(SDC_$1) $
 inputs_cts = $(FLOW_LIB) flow/$1/setup.tcl flow/$1/clock.tcl $(SDC_$1) $(BUILD)/$1/place/$1.odb \
   $(call top_inputs,$1,$(BLOCK_LIBS) $(CLOCK_LIB))
 inputs_route = $(FLOW_LIB) flow/$1/setup.tcl flow/$1/route.tcl $(SDC_$1) $(BUILD)/$1/cts/$1.odb \
-  $(call top_inputs,$1,$(BLOCK_LIBS))
+  $(call top_inputs,$1,$(BLOCK_LIBS) $(CLOCK_LIB))
 inputs_final = $(FLOW_LIB) flow/$1/setup.tcl flow/$1/finish.tcl $(BUILD)/$1/route/$1.odb \
   $(call top_inputs,$1,$(BLOCK_LIBS) $(CLOCK_LIB))
 inputs_views = $(FLOW_LIB) flow/$1/setup.tcl flow/$1/views.tcl $(SDC_$1) $(BUILD)/$1/final/final.odb

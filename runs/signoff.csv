@@ -43,6 +43,20 @@ scan_correlator_blanking,setup_slack_ns,0.211194
 scan_correlator_blanking,synth_cells,17380
 scan_correlator_blanking,timed_endpoints,17657
 scan_correlator_blanking,wire_length_um,2.39529e+06
+scan_correlator_compact,bench_throughput,1
+scan_correlator_compact,cell_area_um2,396521
+scan_correlator_compact,core_area_um2,6.59649e+06
+scan_correlator_compact,die_area_um2,6.6812e+06
+scan_correlator_compact,excepted_endpoints,1700
+scan_correlator_compact,exceptions,9
+scan_correlator_compact,hold_slack_ns,0.047986
+scan_correlator_compact,max_delays_ns,8
+scan_correlator_compact,period_ns,8.695
+scan_correlator_compact,power_mw,82.1172
+scan_correlator_compact,setup_slack_ns,0.933592
+scan_correlator_compact,synth_cells,13881
+scan_correlator_compact,timed_endpoints,17855
+scan_correlator_compact,wire_length_um,2.12721e+06
 scan_correlator_eco,bench_throughput,1
 scan_correlator_eco,cell_area_um2,413144
 scan_correlator_eco,core_area_um2,8.5264e+06

@@ -456,6 +456,8 @@ compact_layout = RESET_DESIGN_segment_correlator=build/low_power/designs/segment
   ECO_DEF_segment_correlator=$(call compact_def,segment_correlator) \
   ECO_DEF_scan_correlator=$(call compact_def,scan_correlator) \
   IR_TOP=scan_correlator_compact IR_PARTITION=segment_correlator_compact \
+  POWER_SOURCES=signoff/segment_correlator_compact_sources.toml SOURCES_ABSTRACT=$(COMPACT_PARTITION_LEF) \
+  SOURCES_FLOORPLAN=build/scan_correlator_compact/base/floorplan/scan_correlator.def \
   FLAT_NETLIST_segment_correlator=$(SIGNOFF_OUT)/segment_correlator_compact/layout/final.v \
   FLAT_NETLIST_scan_correlator=$(SIGNOFF_OUT)/scan_correlator_compact/layout/final.v \
   FLAT_PARASITICS_segment_correlator=$(SIGNOFF_OUT)/segment_correlator_compact/parasitics \
@@ -492,6 +494,7 @@ compact-own-checks: kit-update
 	  $(call compact_check,hold_$(level),check-hold-$(level)) \
 	  $(call compact_check,scan_shift_$(level),check-scan-$(level)) \
 	  $(call compact_check,reset_x_$(level),check-reset-$(level))) \
+	$(call compact_check,power_sources,check-power-sources) \
 	$(call compact_check,ir,check-ir) \
 	$(call compact_check,flat_timing,check-flat-timing) \
 	$(call compact_check,flat_clock,check-flat-clock) \

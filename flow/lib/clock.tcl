@@ -40,3 +40,13 @@ proc report_clock_arrivals {file clocks corners} {
   }
   close $channel
 }
+
+# HOLD CREDIT
+# The clk_cfg chain aims an offset ahead of clk_core on placement estimates, which read clk_core later than
+# extraction does. Repair on the estimates takes that aim back as source latency on clk_cfg, so that it pads no path
+# between the two clocks for a skew that extraction removes. Hold on the extraction is repaired by the routed ECO.
+proc credit_clock_aim {credit} {
+  if {$credit > 0.0} {
+    set_clock_latency -source $credit [get_clocks clk_cfg]
+  }
+}

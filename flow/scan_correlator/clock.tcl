@@ -42,6 +42,7 @@ report_clock_arrivals $build_dir/cts/arrivals.rpt {clk_core clk_cfg clk_det} [li
 
 # PORT BUDGETS
 read_constraints
+credit_clock_aim $hold_clock_credit
 estimate_parasitics -placement
 report_to $build_dir/cts/before_repair.rpt report_worst_slack -max -digits 3
 report_to $build_dir/cts/before_repair.rpt -append report_worst_slack -min -digits 3
@@ -54,6 +55,7 @@ repair_timing -setup -setup_margin $setup_margin
 # SHIFT MODE
 # The functional pass after it mends what the shift pass took from functional paths.
 repair_shift_mode cts
+credit_clock_aim $hold_clock_credit
 repair_timing -setup -setup_margin $setup_margin
 
 # HOLD

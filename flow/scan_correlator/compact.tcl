@@ -19,5 +19,6 @@ set west_pins_above_buffer 40.0
 # Extracted, the partitions' flops come 0.03 ns before the top's own, and the partition's tree reaches 1.675 ns at
 # the slow corner.
 set clock_balance_offset 0.20
+set hold_clock_credit $clock_balance_offset
 set flat_input_offset 0.05
 set block_insertion 1.75

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] .. lib clock.tcl]
 
 read_stage_corners cts
 set ::clock_tree_built 1
@@ -52,6 +53,7 @@ report_to $build_dir/route/global_route.rpt \
   global_route -congestion_report_file $build_dir/route/congestion.rpt -verbose
 
 # REPAIR ON GLOBAL ROUTES
+credit_clock_aim $hold_clock_credit
 estimate_parasitics -global_routing
 report_to $build_dir/route/before_repair.rpt report_worst_slack -max -digits 3
 report_to $build_dir/route/before_repair.rpt -append report_worst_slack -min -digits 3
@@ -59,6 +61,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_shift_mode route
+credit_clock_aim $hold_clock_credit
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/route/congestion_repair.rpt

@@ -64,6 +64,7 @@ set clock_max_skew 0.2
 set clock_delay_buffer sg13g2_buf_2
 set clock_balance_tolerance 0.05
 set clock_balance_offset 0.0
+set hold_clock_credit 0.0              ;# clk_cfg source latency while repairing on estimates
 
 # REPAIR
 set repair_dont_use {sg13g2_dlygate4sd* sg13g2_buf_1 sg13g2_inv_1}
