@@ -526,3 +526,83 @@ Minor points taken into the plan: the output merge's buffers were already
 pointer-based, so only their clock-pin share could be saved; the shifting
 FIFO's last entry does not move on a pop; ``[frozen]`` does not compare macro
 sites, which the project's own check holds.
+
+Review of the area recovery
+---------------------------
+
+Release 1.5's plan was reviewed against the released floorplan, setup and
+clock settings of both levels, the plan's floorplan and timing budgets, the
+power recovery's record and the kit's SRAM views. Four findings were shown
+with numbers. The fifth, on the skew aim, was checked against the power
+recovery's record. Findings R33 to R37 follow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R33
+     - At 68% and 1:1.5 the strips beside the 784.48 um stack are about
+       58 um wide and the only upright path past banks that block Metal1 to
+       Metal4, with about 150 usable tracks each. About 370 nets cross
+       between the stack and the north band, about 185 a strip beside
+       bank 3.
+     - serious
+     - Each bank's lane is selected beside its capture registers and the
+       bank after it, by placement where that is enough, and the strips
+       beside banks 2 and 3 hold repeaters only. Placement was enough: the
+       RTL is release 1.4's, and soft blockages keep logic out of those
+       strips.
+     - the floorplan trials and congestion maps in the run record *Area
+       recovery of release 1.5* (131 nets cross the stack's top, against
+       232 in release 1.4's layout; one buffer in those strips); ``drc``
+       and ``routing`` of ``segment_correlator_compact``
+   * - R34
+     - 68% of a 1:1.5 core, snapped, with the 7.68 and 7.56 um margins,
+       gives a die of about 1,249,700 um2, over the 1,245,000 um2 first
+       planned, and the top on it 6,681,000 um2, over 6,650,000 um2.
+     - serious
+     - The goals are set from the sized dies with the margins counted,
+       1,255,000 and 6,700,000 um2.
+     - ``goals`` (``die_area_um2``) of both compact configurations:
+       1,249,737 and 6,681,201 um2
+   * - R35
+     - The 150 ``cfg_`` and ``det_`` pins at 0.84 um need about 126 um of
+       the west edge, and a 350 um spine leaves about 112 um below the
+       detector buffer's halo, whose 7.68 um margin is too narrow to lead
+       wires down.
+     - serious
+     - The buffer moves 60 um east of the west edge, and the pins reach
+       40 um above its halo, keeping every pin's edge and order. Every
+       ``cfg_`` pin stays below the halo, since a ``cfg_`` pin beside the
+       buffer was wired over it and broke the antenna rule.
+     - the project's pin and macro checks of the compact top (38 ``det_``
+       pins above the halo, 242 upright tracks beside the buffer); ``drc``,
+       ``routing`` and ``antenna`` of ``scan_correlator_compact``
+   * - R36
+     - Release 1.4's ``clock_balance_offset`` (0.25 ns) and flat input
+       offset correct the placement estimate's error on release 1.4's
+       trees. The compact trunk is about 0.26 ns shorter, which moves both
+       errors by about the hold margins.
+     - serious
+     - The offsets are measured at the fast corner on the first compact
+       tree of the final floorplan and set before the routed run:
+       0.20 ns, a flat input offset of 0.05 ns and a partition insertion of
+       1.75 ns. Repair on the estimates credits ``clk_cfg`` with the
+       chain's aim.
+     - ``timing`` hold of ``scan_correlator_compact`` and the flat hold
+       check, with the measured errors in the run record
+   * - R37
+     - Release 1.4's earliest sinks are the partitions' bank input
+       registers on the banks' clock branch, early by design, so balancing
+       the top's gated entries alone may not bring the flat skew to 0.5 ns.
+     - minor
+     - The aim is at most 0.6 ns, with the sink group at each end named,
+       under the 0.8 ns limit, and a top hold-fix share of at most 2%.
+     - the flat clock check of the compact top: 0.470 ns, from the banks'
+       falling-edge input registers to the output merge's gated entries;
+       the hold-fix check: 1.44%

@@ -816,3 +816,120 @@ each level's build folder give every spare with its cell and place, and
 
 The hand-off views are in ``build/handoff/LEVEL_lp/``, timed and extracted
 with the updated kit, the top over its own partition's views.
+
+Release 1.5: area recovery
+--------------------------
+
+Release 1.5 is release 1.4's 115 MHz low-power product in a smaller block
+(configurations ``segment_correlator_compact`` and
+``scan_correlator_compact``). Both levels are laid out again from release
+1.4's netlists in new outlines, on the updated kit, with release 1.3's
+spare stage. The function, ``ID`` (0x50534333), the clocks, the port
+budgets, the scan chains and every port's behaviour are release 1.4's. Every
+pin keeps its edge and its order along that edge, at a new position (the
+run record *Area recovery of release 1.5*).
+
+.. list-table::
+   :header-rows: 1
+
+   * - outline
+     - release 1.4
+     - release 1.5
+   * - partition die
+     - 1,043.52 x 1,557.36 um, 1,625,136 um2
+     - 915.84 x 1,364.58 um, 1,249,737 um2
+   * - partition core
+     - 1,028.16 x 1,542.24 um
+     - 900.48 x 1,349.46 um
+   * - top die
+     - 4,369.92 x 1,973.16 um, 8,622,551 um2
+     - 3,859.20 x 1,731.24 um, 6,681,201 um2
+   * - top core
+     - 4,354.56 x 1,958.04 um
+     - 3,843.84 x 1,716.12 um
+
+Macro sites. In the partition the four banks stand in one column at
+x = 65.76 um, from the south: bank 0 at y = 7.56 um mirrored (pins north),
+bank 1 at 289.80 um, bank 2 at 488.46 um mirrored, bank 3 at 770.70 um, a
+stack centred across the core with 58 um beside it on each side. At the
+top the partitions ``u_segment_0`` to ``u_segment_3`` stand in a row on the
+core's south edge from x = 40.32 um, 954.24 um apart (38.4 um channels),
+and the detector buffer stands unrotated against the north edge at
+x = 67.68 um, y = 1,503.60 um.
+
+Pins. Every pin is on release 1.4's edge and layer. The table gives each
+edge's buses in their order, with the first and last pin's place along the
+edge (x on the north edges, y on the west and east edges), read from the
+final DEFs of the release run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level and edge
+     - buses in order, first and last pin
+   * - partition, north, Metal4
+     - ``scan_in``, ``scan_en``, ``test_mode`` 32.16 to 36.96; ``segment``
+       and ``param_*`` 91.68 to 117.60; ``row_*`` 317.28 to 416.16;
+       ``cell_*`` 438.24 to 447.84; ``clk_core`` 457.92, ``rst_core_n``
+       461.76; ``fill_*`` 591.84 to 655.20; ``state_*`` 781.92 to 801.12;
+       ``scan_out`` 877.92 to 880.80 um. Pitch 0.96 um within a bus.
+   * - top, west, Metal3
+     - clocks 80.22 to 81.90; resets 152.46 to 154.14; ``test_mode``,
+       ``scan_en``, ``scan_in``, ``scan_out`` 1,320.90 to 1,362.06;
+       ``cfg_*`` write channels 1,391.46 to 1,436.82, read channels
+       1,440.18 to 1,480.50; ``det_*`` 1,488.06 to 1,525.86 um. Pitch
+       0.84 um.
+   * - top, east, Metal3
+     - ``wb_*`` 1,453.62 to 1,519.98; ``fill_*`` data 1,538.46 to
+       1,604.82; ``fill_req_*`` 1,694.70 to 1,705.62 um
+   * - top, north, Metal4
+     - ``conv_*`` 1,981.92 to 2,028.96 um
+
+Power and budgets. The port budgets and constraints are those of the
+sections above at 115 MHz, unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, slow corner unless stated
+     - release 1.4
+     - release 1.5
+   * - partition power on the workload, typical corner
+     - 15.65 mW
+     - 15.76 mW
+   * - block power on the workload, typical corner
+     - 82.28 mW
+     - 82.07 mW
+   * - setup slack of the top, ``func`` / ``shift``
+     - +0.839 / +1.179 ns
+     - +0.932 / +0.911 ns
+   * - hold slack of the top, fast corner
+     - +0.084 ns
+     - +0.080 ns
+   * - flat timing, setup ``func`` / ``shift``, hold
+     - +0.925 / +0.215 ns, +0.041 ns
+     - +0.850 / +0.829 ns, +0.037 ns
+   * - flat ``clk_core`` insertion and skew
+     - 4.099 ns, 0.792 ns
+     - 3.206 ns, 0.470 ns
+   * - hold-fix cells, partition and top
+     - 0.49% and 4.19%
+     - 1.17% and 1.44%
+   * - static IR drop, summed over both levels
+     - 0.88 mV
+     - 1.34 mV
+
+Scan. The block keeps release 1.4's 24 chains on the same ports and
+clocks, with the same lengths: 706 flops in each of the partition's four,
+and 240 (``clk_cfg``), 529 to 531 (``clk_core``) and 223 (``clk_det``) in
+the top's own. Placement stitches them anew, so the order of the flops
+within a chain differs from release 1.4's, and the patterns of release 1.4
+do not apply.
+
+Spare map. ``spares/spares.txt`` and ``spares/centres.txt`` in each level's
+build folder give every spare with its cell and place. The partition holds
+24 clusters (480 spares) and the top 35 (700), with no register farther than
+132.8 um from a cluster's centre.
+
+The hand-off views are in ``build/handoff/LEVEL_compact/``, timed and
+extracted with the updated kit, the top over its own partition's views.

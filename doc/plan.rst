@@ -741,3 +741,131 @@ under the same bench on every bench run, the resets of each domain alone
 included, and compares every port at every edge of the level's clocks,
 valid or not. Each new gate has a simulation-only check beside it that
 every value read from a gated register equals an ungated copy's.
+
+Area recovery: release 1.5
+--------------------------
+
+The radar line's cost-reduced processor asks for release 1.4's 115 MHz
+low-power product in a smaller block. Release 1.5 is a derivative with
+another outline: release 1.4's netlists (the low-power copy's RTL, ``ID``
+0x50534333), clocks, port budgets, scan and power, laid out again at both
+levels in about 23% less area. No RTL changes. Releases 1.0 to 1.4 stay as
+they are beside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - layout
+     - goals
+   * - ``segment_correlator_compact``
+     - partition, cells and banks at 68% of the core, 1:1.5
+     - die at most 1,255,000 um2, at most 16.0 mW on the workload
+   * - ``scan_correlator_compact``
+     - top over four compact partitions with a 350 um spine
+     - die at most 6,700,000 um2, block at most 84.0 mW
+
+Where the area goes
+~~~~~~~~~~~~~~~~~~~
+
+Release 1.4's partition is 1,625,100 um2 at 52%. The four banks and their
+two pin channels form a stack of 784.48 by 954.48 um, and the band north of
+it and the strips beside it hold 305,600 um2 of placed cells in about
+838,000 um2, 36% full. The top is 8,622,600 um2, of which the spine (400 um
+over the full width) holds 406,300 um2 of cells and the 150,700 um2
+two-port SRAM, about 25% full.
+
+Outline
+~~~~~~~
+
+* **Partition.** The synthesized cells (226,900 um2) and the banks
+  (600,400 um2) at 68% give a core of 1,216,600 um2, which at 1:1.5 and
+  snapped to the rows and sites is 900.48 by 1,349.46 um. With the released
+  margins (7.68 and 7.56 um) the die is 915.84 by 1,364.58 um,
+  1,249,700 um2. The stack stays as released and is centred across the core,
+  which leaves a strip of 58 um on each side of it.
+* **Top.** The four partitions in a row with the released channels
+  (38.4 um) and side space (32.64 um), and a 350.28 um spine, give a core of
+  3,843.84 by 1,716.12 um and a die of 3,859.20 by 1,731.24 um,
+  6,681,200 um2.
+* **Pins.** Every pin keeps its edge and its order along it. The
+  partition's pins are placed by the released rule on the narrower north
+  edge: the same groups west and east of the clock pins, Metal4, 0.96 um
+  within a bus, the clock pins 3.84 um apart. At the top, the 150
+  ``cfg_`` and ``det_`` pins need about 126 um of the west edge at their
+  pitch, and only 112 um lie between the spine's south side and the
+  detector buffer's halo. The pins therefore reach 40 um above the halo,
+  which puts 38 ``det_`` pins beside the buffer, and the buffer moves 60 um
+  east of the west edge. The gap holds 242 upright tracks (Metal2 and
+  Metal4), so their wires run down beside it. Every ``cfg_`` pin stays
+  below the halo (see the antenna fault in the run record *Area recovery of
+  release 1.5*).
+
+Partition placement
+~~~~~~~~~~~~~~~~~~~
+
+The banks block Metal1 to Metal4, so the side strips are the only upright
+path between the stack and the north band. Each bank's 16-bit lane is
+selected beside its capture registers in the pin channel and the bank after
+it, which the placer does by itself on release 1.4's netlist: 131 nets
+cross the top of the stack against 232 in release 1.4's layout, counted as
+nets with pins on both sides of it. The strips beside banks 2 and 3 carry
+those nets and take repeaters only. Soft placement blockages keep the
+placer's logic out of them, and repair may still put buffers there.
+
+With the strips closed, nearly all logic lies in the band north of the
+stack (900.48 by 391.2 um, 352,300 um2). At placement, after scan, the
+cells are 286,600 um2, 81% of the band, so the placer's density is 0.85.
+At 0.75 it pushed the mapping logic into the upper pin channel, behind
+bank 3 from the CORDIC, and missed setup by 6.7 ns. Routed, the placed cells
+are 306,600 um2, 54% of all rows beside the banks, channels and strips
+included.
+
+Clock and timing
+~~~~~~~~~~~~~~~~
+
+The trees are built for power as in release 1.4. The offsets that release
+1.4 measured on its own trees are not carried over. They are measured at
+the fast corner on the first compact tree of the final floorplan, built
+with release 1.4's settings otherwise:
+
+* ``clock_balance_offset``: placement estimates read the top's
+  ``clk_core`` registers 0.386 ns later than extraction and the ``clk_cfg``
+  chain 0.189 ns later, so the chain aims 0.20 ns ahead (0.25 ns in
+  release 1.4).
+* ``hold_clock_credit``: repair on the estimates gives ``clk_cfg`` that
+  aim back as source latency, so that it adds no hold buffers between the
+  two clocks for a skew that extraction removes. The routed top's hold ECO
+  then repairs hold on its own extraction.
+* ``flat_input_offset``: extracted, the partitions' flops come 0.03 ns
+  before the top's, so 0.05 ns (0.25 ns in release 1.4).
+* ``block_insertion``: the compact partition's tree reaches 1.675 ns at
+  the slow corner, so 1.75 ns (1.7 ns in release 1.4).
+
+The flat skew over ``clk_core`` and ``clk_cfg`` aims at 0.6 ns or less
+(limit 0.8 ns, release 1.4 0.792 ns), with the banks' falling-edge input
+registers, which are early by design, at one end and the output merge's
+gated entries at the other. The top's hold-fix cells aim at 2% of its cell
+area or less (release 1.4 4.19%).
+
+Budgets
+~~~~~~~
+
+Every released limit at 115 MHz holds at both levels: timing in both modes
+at both corners, flat insertion at most 5.1 ns and skew at most 0.8 ns,
+hold-fix cells under 10% of cell area, 15 mV a level and 30 mV summed,
+throughput at least 0.8 and the latency of 24 cycles. The goals are the
+dies above and power at most 16.0 mW for the partition and 84.0 mW for the
+block, release 1.4's figures with 2% of room, so that the area is not bought
+with power.
+
+Verification
+~~~~~~~~~~~~
+
+The netlists are release 1.4's, so the locked benches, mutants and
+coverage judge both configurations as they judged release 1.4, and
+sign-off's equivalence holds the layouts to them. ``[frozen]`` keeps every
+pin's edge and order against release 1.4's final DEF, and the project's own
+checks add the utilization as the placer counts it, the placed density
+beside the macros, the macro sites of this floorplan and the partition's
+pin layer and pitch.

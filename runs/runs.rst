@@ -454,6 +454,69 @@ Runs
      - 0
      - 0
      - 8,622,551 die
+   * - ``021-area-recovery``, trial A
+     - segment_correlator compact
+     - placement, open strips at 0.75
+     - +1.214
+     - 0
+     - not run
+     - 3 tracks
+     -
+     - 1,249,737 die
+   * - ``021-area-recovery``, trial B
+     - segment_correlator compact
+     - placement, read select reordered
+     - +0.330
+     - 0
+     - not run
+     - 53 tracks
+     -
+     - 1,249,737 die
+   * - ``021-area-recovery``, trial C
+     - segment_correlator compact
+     - placement, soft blockages at 0.75
+     - -6.720
+     - -16.101
+     - not run
+     - 2 tracks
+     -
+     - 1,249,737 die
+   * - ``021-area-recovery``, trial D
+     - segment_correlator compact
+     - placement, soft blockages at 0.85
+     - +1.107
+     - 0
+     - not run
+     - 1 track
+     -
+     - 1,249,737 die
+   * - ``021-area-recovery``
+     - segment_correlator compact
+     - sign-off
+     - +0.542
+     - 0
+     - +0.037
+     - 0
+     - 0
+     - 1,249,737 die
+   * - ``021-area-recovery``, first top
+     - scan_correlator compact
+     - sign-off, antenna failed
+     -
+     -
+     -
+     - 0
+     -
+     - 6,681,201 die
+   * - ``021-area-recovery``
+     - scan_correlator compact
+     - sign-off
+     - +0.911
+     - 0
+     - +0.080
+     - 0
+     - 0
+     - 6,681,201 die
 
 The pictures in this folder are written by ``flow/lib/picture.tcl``
 (``make picture-LEVEL`` after placement, and with ``FLOW_PICTURE_STAGE=final``
@@ -465,7 +528,11 @@ of the 125 MHz grade with ``make picture-LEVEL_125``, and those of release
 1.3 with ``make picture-LEVEL_spares`` and ``picture-LEVEL_metal`` (256
 colours), which also write the spare maps ``*_spares_map.png``, and
 those of release 1.4 with ``make picture-LEVEL_lp`` (256 colours, spare
-maps ``*_lp_map.png``). The
+maps ``*_lp_map.png``), and those of release 1.5 with ``make
+picture-LEVEL_compact`` (spare maps ``*_compact_map.png``). The congestion
+maps of release 1.5 come from ``flow/lib/congestion_map.tcl`` (``make
+congestion-LEVEL_compact``, and the same script on the trial builds), 400
+pixels wide and 500 for the close views. The
 sign-off excerpts ``*_signoff.txt`` are the check lines of each
 configuration's whole run in the release run (release 1.0 for the four
 configurations it had, release 1.1 for the changed top). Those of the

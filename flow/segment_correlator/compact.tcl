@@ -9,8 +9,8 @@ unset die_size pin_def
 set target_utilization 0.68
 
 # PLACEMENT
-# Scan, the clock tree and repair bring the cells beside the stack to about 71% of the area that they can use, so
-# the placer aims a little above that.
+# With the strips beside banks 2 and 3 closed to logic, nearly every cell lies in the band north of the stack, which
+# the cells after scan fill to 81%. At 0.75 the placer pushed the mapping logic into the upper pin channel.
 set place_density 0.85
 
 # REPEATER STRIPS
