@@ -137,6 +137,13 @@ halo and 38 ``det_`` pins beside the buffer, whose wires run down in the
 60 um gap (242 upright tracks on Metal2 and Metal4). The antenna check then
 passed.
 
+.. image:: scan_correlator_compact_congestion.png
+   :width: 600
+
+The top's congestion at placement: the spine's south band, where the
+partitions' buses turn into the spine, is the most used, and the flow's
+global route reported one track over on one gcell edge.
+
 Clock offsets
 -------------
 
