@@ -8,9 +8,9 @@ Release 1.5 lays out release 1.4's netlists again at both levels in about
 6,681,201 um2 (goal 6,700,000). Power on the workload is 15.76 mW a
 partition (goal 16.0) and 82.07 mW for the block (goal 84.0). Both
 configurations gave SIGNOFF PASS in both modes at both corners, and every
-own check passed. The figures below come from the sign-off runs of commit
-COMMIT, which the release run repeated (the run record *Release 1.5*).
-No RTL changed.
+own check passed. The figures below come from the working build's
+sign-off runs of commit 379c724, whose layouts and figures the release run
+of commit aada835 repeated (the run record *Release 1.5*). No RTL changed.
 
 Partition floorplan trials
 --------------------------
@@ -289,9 +289,13 @@ Before and after
      - 5.72 uW
      - 5.31 uW
 
-The partition lost 0.4 ns of setup at the slow corner (the update unit's
-and the CORDIC's paths run longer in the denser band) and gained 0.1 mW, in
-its logic and scheduler. The top's own cells fell from 19.68 to
+The partition lost 0.4 ns of setup at the slow corner. On the routed
+base (``make paths-segment_correlator_compact COMPACT_PATH_STAGE=final``)
+its worst class is now the input ports, from ``row_fill_count[0]`` through
+nine gates into the cell buffer's ``in_ready`` (+0.480 ns on the flow's
+extraction, +0.950 ns in release 1.4), ahead of the x/y generator
+(+0.734 ns) and the CORDIC stages (+0.790 ns), whose logic is packed
+tighter in the band. It also gained 0.1 mW, in its logic and scheduler. The top's own cells fell from 19.68 to
 19.05 mW, with a shorter trunk and 24% fewer combinational instances
 (fewer repeaters), so the block is 0.21 mW below release 1.4.
 
@@ -326,6 +330,7 @@ Not checked
 * The reordered read select of trial B was judged at placement only; no
   bench or equivalence run was made on it.
 * The partition's setup slack at the slow corner fell from +0.943 to
-  +0.542 ns; no path was worked on, since every limit holds.
+  +0.542 ns; no path was worked on, since every limit holds and the
+  compact levels are on the updated kit already.
 * The kit's own DRC script over the flat GDS of both tops is in the run
   record *Release 1.5*.

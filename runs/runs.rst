@@ -517,6 +517,24 @@ Runs
      - 0
      - 0
      - 6,681,201 die
+   * - ``022-release-1.5``
+     - segment_correlator compact
+     - release sign-off
+     - +0.542
+     - 0
+     - +0.037
+     - 0
+     - 0
+     - 1,249,737 die
+   * - ``022-release-1.5``
+     - scan_correlator compact
+     - release sign-off
+     - +0.911
+     - 0
+     - +0.080
+     - 0
+     - 0
+     - 6,681,201 die
 
 The pictures in this folder are written by ``flow/lib/picture.tcl``
 (``make picture-LEVEL`` after placement, and with ``FLOW_PICTURE_STAGE=final``
@@ -540,4 +558,5 @@ configurations it had, release 1.1 for the changed top). Those of the
 1.2, one line a check in the order of its time, because the two streams of
 that run share one log. Those of release 1.3's four configurations are the
 check lines of each run's own log in the release 1.3 run, and those of
-release 1.4's two those of the release 1.4 run, with its figures line.
+release 1.4's two those of the release 1.4 run, and release 1.5's two
+those of the release 1.5 run, each with its figures line.
