@@ -39,21 +39,21 @@ with pins on both sides of the top of the stack (y = 962.04 um); release
      - 0.75
      - 3
      - 186
-     - 68 (logic beside bank 3)
+     - 70, 13 of them registers
      - +1.214 ns (input ports)
    * - B
      - A with the read select reordered in the RTL, each bank's lane first
      - 0.75
      - 53
      - 190
-     - 423
+     - 360, 55 of them registers
      - +0.330 ns (bank inputs)
    * - C
      - A with soft blockages over the strips beside banks 2 and 3
      - 0.75
      - 2
      - 140
-     - 0
+     - 3 buffers and a register
      - -6.720 ns (mapping)
    * - D, taken
      - C at the density that the band north of the stack needs
@@ -78,15 +78,16 @@ Worst setup slack by class at placement (slow corner, ``func``)::
 
 * **A.** The placer already selects each bank's lane beside its capture
   registers on release 1.4's netlist: 186 nets cross, the plan's figure of
-  about 180. But 68 logic cells, 13 of them registers, spill from the
-  crowded band into the top 35 um of the strip beside bank 3.
+  about 180. But 70 cells, 13 of them registers, spill from the crowded
+  band into the strips, 68 of them into the top 35 um of the strip beside
+  bank 3.
 * **B.** The read select was written lane first (``lane_state[bank]``
   from each bank's word, then the bank of each of the three rows), which
   synthesis took to 11,056 cells against 11,242. Placement spread 423
-  cells into the strips, global route overflowed by 53 tracks, and the
-  bank inputs lost 1.5 ns. We did not trace the cause further. Placement
-  alone meets the crossing count, so the RTL stays release 1.4's and the
-  reordering is not kept.
+  cells into the strips, 360 of them beside bank 3, global route
+  overflowed by 53 tracks, and the bank inputs lost 1.5 ns. We did not
+  trace the cause further. Placement alone meets the crossing count, so the
+  RTL stays release 1.4's and the reordering is not kept.
 * **C.** With the strips beside banks 2 and 3 closed at the density of A,
   the band cannot hold the cells (286,600 um2 after scan in 352,300 um2),
   and the placer pushed part of the mapping logic into the upper pin
@@ -113,9 +114,11 @@ Congestion of A, B, C and D from left to right (``compact_trial_*_place.png``
 are the placements). In D the strips beside banks 1 and 2 are the most used
 gcells: they carry the lower channel's lanes (banks 0 and 1) up to the upper
 channel and the band. The close views of the channels' west mouths
-(``compact_trial_*_mouths.png``) show no overflow at either mouth in D. The
-routed partition's global route reported one track over on one gcell edge
-and detailed routing ended with no violation.
+(``compact_trial_*_mouths.png``) show no overflow at either mouth in D:
+its one track over lies inside the lower pin channel, at x = 504 to 533 um
+(105% of what detailed routing can fill there). The routed partition's
+global route reported one track over on one gcell edge, and detailed
+routing ended with no violation.
 
 Top floorplan
 -------------
@@ -178,29 +181,37 @@ corner from the clock stage's arrivals on placement estimates
 
 With 0.20 ns ``clk_cfg`` lands 0.043 ns before ``clk_core`` at the fast
 corner and 0.020 ns after it at the slow corner, against 0.128 ns late at
-the fast corner on the first tree. The
+the fast corner on the first tree. On the first compact tree the
 partitions' flops, extracted, came 0.03 ns before the top's own at the
 fast corner (pins at 0.657 to 0.701 ns, and 0.666 ns inside the partition,
-against 1.385 ns), so ``flat_input_offset`` is 0.05 ns. The partition's tree
-reaches 1.675 ns at the slow corner, so ``block_insertion`` is 1.75 ns.
+against 1.385 ns), so ``flat_input_offset`` is 0.05 ns. The partition's
+tree reaches 1.675 ns at the slow corner, so ``block_insertion`` is
+1.75 ns.
 
 The first layout of the final floorplan had 3.15% of the top's cell area in
 hold-fix cells, over the 2% aim: 759 hold buffers at the clock stage and
-302 at global route, on paths from ``clk_cfg`` into ``clk_core`` registers
-(``u_row_control``, ``u_translation_scaler``). On the estimates the
-``clk_cfg`` chain stands 0.20 ns ahead of ``clk_core`` by design, so repair
-padded those paths for a skew that extraction removes. Repair on the
+302 at global route. The registers that the hold buffers' chains end on
+were mostly in ``u_row_control`` and ``u_translation_scaler``, which load
+settings from registers on ``clk_cfg``. On the estimates the ``clk_cfg``
+chain stands 0.20 ns ahead of ``clk_core`` by design, so repair padded the
+paths between the two clocks for a skew that extraction removes. Repair on the
 estimates now gives ``clk_cfg`` the chain's aim back as source latency
 (``hold_clock_credit``), and the routed top's hold ECO repairs what
 extraction shows. The clock stage then inserted 346 hold buffers, global
 route 10 and the ECO 261, and the share fell to 1.44%.
 
-The flat skew over ``clk_core`` and ``clk_cfg`` is 0.470 ns (aim 0.6 ns, limit 0.8 ns), with an insertion of 3.206 ns. Its ends
-are the groups of the plan: the earliest sinks are the partitions' bank
-input registers on the falling edge (2.736 ns, ``u_segment_1/g_bank[2].u_bank.memory_enable``), on the banks'
-branch, which is early by design, and the latest the output merge's gated
-entries (3.206 ns, ``u_output_merge.g_buffer[3].u_buffer.g_entry[6]``). Release 1.4's 0.792 ns came from the same two
-groups on a trunk 0.65 mm longer.
+The flat skew over ``clk_core`` and ``clk_cfg`` is 0.470 ns (aim 0.6 ns,
+limit 0.8 ns), with an insertion of 3.206 ns. Its ends are the groups of the
+plan: the earliest sinks are the partitions' bank input registers on the
+falling edge (2.736 ns, ``u_segment_1/g_bank[2].u_bank.memory_enable``), on
+the banks' branch, which is early by design, and the latest the output
+merge's gated entries (3.206 ns,
+``u_output_merge.g_buffer[3].u_buffer.g_entry[6]``). Release 1.4's 0.792 ns
+came from the same two groups on a trunk 0.65 mm longer. No step of our
+own balances the gated groups: as in release 1.4, each gate is placed at
+its registers before the tree builder runs, and its result met the aim.
+How the tree builder counts each gate's delay was not checked apart; the
+flat clock check measures the outcome.
 
 Before and after
 ----------------
