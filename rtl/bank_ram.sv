@@ -59,8 +59,8 @@ module bank_ram
   );
 
   // CAPTURE REGISTER
-  // The output holds its last read until the next read, so the capture may come some cycles after
-  // the read while the pipeline stalls. The scheduler keeps writes off the bank until then.
+  // The output holds its last read until the next read, through writes with A_REN low too, so the
+  // capture may come some cycles after the read while the pipeline stalls and fill words go in.
   logic clk_capture;
 
   clock_gate u_capture_gate (

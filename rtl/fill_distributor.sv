@@ -18,6 +18,7 @@ module fill_distributor (
   input  logic [11:0]      issue_row,
   output logic             memory_allowed,
   output logic             zero_allowed,
+  output logic [1:0]       rows_pending,
 
   output logic [3:0]       partition_fill_valid,
   input  logic [3:0]       partition_fill_ready,
@@ -160,6 +161,9 @@ module fill_distributor (
   logic       zero_push;
 
   assign zero_allowed = (outstanding == 2'd0) & ~zero_busy & ~pending_valid;
+
+  // Rows issued whose last word has not yet gone to the queues
+  assign rows_pending = outstanding + 2'(zero_busy);
   assign zero_push = zero_busy & zero_room;
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -33,6 +33,7 @@ module row_control
   input  logic [4:0]                   ring_row_count,
   input  logic [4:0]                   fill_slot,
   input  logic [5:0]                   fill_count,
+  input  logic [1:0]                   fill_rows_pending,
   output logic                         rebase,
   output logic [11:0]                  rebase_unwritten,
   output logic                         prefetch,
@@ -285,14 +286,15 @@ module row_control
   assign prefetch = (state != ROW_CHECK) & (state != ROW_PLACE) & (state != ROW_DRAIN) & ~placed_before;
 
   // DESCRIPTOR
-  // Once the highest window row is issued, the centre lies 13 to 16 rows below the ring's next
-  // row.
+  // The row starts once the last word of its window has gone to the partition queues, so that the
+  // four partitions start it within a few cycles of each other and the output merge never waits
+  // long on one of them. The centre then lies 13 to 18 rows below the ring's next row.
   logic signed [11:0] fill_distance;
   logic [4:0]         centre_distance;
   logic [5:0]         centre_slot_sum;
   logic               clk_descriptor;
 
-  assign fill_distance = high_row - ring_next_row;
+  assign fill_distance = high_row - ring_next_row + 12'(fill_rows_pending);
   assign fill_done = fill_distance < 12'sd0;
   assign centre_distance = 5'(ring_next_row - centre_memory_row);
   assign centre_slot_sum = 6'(fill_slot) + 6'(WINDOW_SLOTS) - 6'(centre_distance);

@@ -291,6 +291,7 @@ module scan_correlator
     .ring_row_count     (ring_row_count),
     .fill_slot          (fill_slot),
     .fill_count         (fill_count),
+    .fill_rows_pending  (fill_rows_pending),
     .rebase             (rebase),
     .rebase_unwritten   (rebase_unwritten),
     .prefetch           (prefetch),
@@ -319,6 +320,7 @@ module scan_correlator
   // WINDOW RING AND FILL
   logic             memory_allowed;
   logic             zero_allowed;
+  logic [1:0]       fill_rows_pending;
   logic             issue_memory;
   logic             issue_zero;
   logic [3:0]       segment_fill_valid;
@@ -362,6 +364,7 @@ module scan_correlator
     .issue_row           (ring_next_row),
     .memory_allowed      (memory_allowed),
     .zero_allowed        (zero_allowed),
+    .rows_pending        (fill_rows_pending),
     .partition_fill_valid(segment_fill_valid),
     .partition_fill_ready(segment_fill_ready),
     .partition_fill_data (segment_fill_data),

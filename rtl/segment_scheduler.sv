@@ -211,20 +211,18 @@ module segment_scheduler
 
   // BANK ACCESS
   // A read goes to the bank when its cell leaves the request stage. A fill word takes any bank
-  // cycle that no read needs, except while a stalled read waits for its capture, so that the
-  // bank's output still holds that read when the pipeline moves on.
+  // cycle that no read takes, stalled cycles included, so the fill never waits for the pipeline.
+  // A write with A_REN low leaves A_DOUT as the last read put it, so a stalled read is still
+  // there for its capture.
   // The bank inputs are registered on the falling edge and have half a cycle from here. Each bank
   // therefore decides alone from its own copy of advance, without a select on fill_bank.
   logic [SEGMENT_BANKS-1:0] read_now;
-  logic [SEGMENT_BANKS-1:0] bank_busy;
   logic                     write_now;
 
   for (genvar bank = 0; bank < SEGMENT_BANKS; bank++) begin : g_bank
     assign read_now[bank] = bank_advance[bank] & request_valid & request_read[bank];
-    assign bank_busy[bank] = bank_advance[bank] ? request_valid & request_read[bank]
-                                                : sram_valid & sram_read[bank];
     assign bank_read[bank] = read_now[bank];
-    assign bank_write[bank] = fill_valid & (fill_bank == 2'(bank)) & ~bank_busy[bank];
+    assign bank_write[bank] = fill_valid & (fill_bank == 2'(bank)) & ~read_now[bank];
     assign bank_address[bank*BANK_ADDRESS_WIDTH +: BANK_ADDRESS_WIDTH] =
       read_now[bank] ? request_address[bank] : fill_address;
     assign bank_capture[bank] = advance & sram_valid & sram_read[bank];
