@@ -86,8 +86,9 @@ layers = ["TopVia1", "TopMetal1"]
 reason = "a metal-only change keeps the spare base's cells, pins and clock tree, and its masks from TopVia1 up, so that the base layers' masks are reused"
 
 # CHANGE TARGETS
-# No cell added or removed, and no net rerouted beyond the change's four: the hit, the window-miss flag, the
-# spare AND2's output and the tie net that the AND2 leaves.
+# No cell added or removed, and no net rerouted beyond the change's five: the hit, the window-miss flag, the spare
+# NAND2's output, the inverted hit that the detect gate leaves and the tie net that the NAND2 leaves. The base's
+# detect gate takes the inverted hit, so no single spare can sit in series with it on the nets it already has.
 [[goal]]
 figure = "metal_cells_added"
 value = "cells_added"
@@ -101,4 +102,4 @@ max = 0
 [[goal]]
 figure = "metal_nets_rerouted"
 value = "nets_rerouted"
-max = 4
+max = 5
