@@ -166,7 +166,8 @@ below 0 or above 1023 never occur here.
   least ``M``.
 
 *Uncorrelated cell.* New history ``= hit``, new average ``= amplitude``,
-``detect = hit``. From release 1.3 a cell inside the minimum range reports
+``detect = hit``. From the metal-only change of release 1.3 on, a cell
+inside the minimum range reports
 ``detect = 0`` (see *Minimum-range detections* below), and a window miss
 still reports ``detect = hit``.
 
@@ -199,6 +200,13 @@ before the row starts. Software writes 4095 there when both memory images
 hold zero state, for example after the controller has cleared them, so that
 the first turn already reads its prior rows from memory.
 
+With ``conv_ready`` high, a row that succeeds the row before it gives its
+first converter beat about 45 ``clk_core`` cycles after its last detector
+beat. A restart row gives it once its 25 window rows are written, which
+takes about 1,800 cycles with ``RESTART_ROWS`` at 0 (68 zero words a row)
+and at least 256 cycles for each row fetched from memory. Meanwhile
+``det_ready`` holds the detector back once both buffer rows are full.
+
 Settings in force
 ~~~~~~~~~~~~~~~~~
 
@@ -209,7 +217,9 @@ every turn, that is a row whose azimuth is lower than that of the row before
 it. When the core starts row 2032 and the commit bit is set, the staging
 registers are copied into the committed set and the commit bit clears, so
 the new set is in force from the next row 0 (or from an earlier restart),
-and the window for that row can be fetched ahead. A row 2032 that is also a
+and the window for that row can be fetched ahead. The copy is made in the
+first ``clk_cfg`` cycle in which a read of ``ROW_STATUS`` returns row 2032
+as the last row started. A row 2032 that is also a
 restart first loads the committed set and then copies, so it runs with the
 set from before the copy. A repeated azimuth is a restart with the same
 memory row, and not a new turn.
@@ -394,14 +404,16 @@ and the row's azimuth on ``det_row``. The top buffers two rows.
   before the next ``det_first`` are dropped with ``det_ready`` high.
 * A ``det_first`` that comes before the 256th beat ends the row early. The
   port holds ``det_ready`` low while the rest of the row is written with
-  zero amplitude, and then takes the waiting beat as the first of the next row.
+  zero amplitude, one beat a ``clk_det`` cycle, and then takes the waiting
+  beat as the first of the next row.
   A reset while a short row is being padded drops that row.
 * ``det_ready`` is low during ``rst_det_n``, during ``rst_core_n`` and
   during a flush.
 
-The port takes beats into a two-beat input buffer, so ``det_ready`` falls
-up to two beats after a ``det_first`` that finds no free row or that ends a
-short row. The beats taken meanwhile are kept and framed as above.
+The port takes beats into a two-beat input buffer. After a ``det_first``
+that finds no free row or that ends a short row, the port takes that beat
+and at most one more before ``det_ready`` falls. The beats taken are kept
+and framed as above.
 
 The core reads a row only once all 256 beats are written, and finishes
 every row that it has started. The cells of a row are processed in range
@@ -412,7 +424,10 @@ Fill requests and responses
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The block requests each prior row that it needs once for each placement
-of its window (a restart or a core reset fetches the window anew), by
+of its window (a restart, a core reset, and a row whose window starts
+below the previous row's or beyond the rows already fetched each wait
+until the partitions have finished every earlier row, and then fetch the
+whole window anew), by
 memory row, ahead of need, and never requests a row that it takes as zero
 state. It may request the window rows of up to four successors of the last
 row processed before they arrive. The
@@ -453,9 +468,13 @@ and data are both valid, in one cycle (``cfg_awready`` and ``cfg_wready``
 rise together, for one cycle, only once both valids are high), and then answered on the B channel. The next write is taken at the
 earliest in the cycle of the previous write's B transfer. Reads are answered one at a time on the R channel. Reads and writes
 are independent. Byte strobes are honoured. Every response is OKAY. An
-address that is not listed reads as zero and ignores writes. A read and a
-write of the same register in one cycle return the value from before the
-write.
+address that is not listed reads as zero and ignores writes, and in every
+register the bits outside the listed fields read 0 and ignore writes. A
+read returns the value that the register holds in the cycle in which its
+address is taken, and a write taken in that cycle or later does not change
+it. For ``SCAN_COUNT``, ``ROW_STATUS``, ``MISS_COUNT`` and ``ROW_COUNT``,
+which the core updates, that is the value in the second of the cycle's two
+``clk_core`` cycles.
 
 .. list-table::
    :header-rows: 1
@@ -468,7 +487,7 @@ write.
    * - 0x00
      - ``ID``
      - RO
-     - [31:0] 0x50534331 in release 1.0, 0x50534332 in release 1.1, 0x50534333 in releases 1.3 and 1.4
+     - [31:0] 0x50534331 in release 1.0, 0x50534332 in releases 1.1 and 1.2 and the spare-cell base of release 1.3, 0x50534333 in the metal-only change of release 1.3 and in releases 1.4 and 1.5
      - 
    * - 0x04
      - ``CONTROL``
@@ -523,7 +542,7 @@ write.
    * - 0x2C
      - ``ROW_COUNT``
      - RO
-     - [31:0] rows completed since the core reset, wrapping; a row counts once its last converter beat and last writeback word are formed, up to two cycles before they leave the ports
+     - [31:0] rows completed since the core reset, wrapping; a row counts one ``clk_core`` cycle after its last converter beat and last writeback word have both entered their ports' two-entry output buffers
      - 0
    * - 0x30
      - ``RESTART_ROWS``
@@ -533,7 +552,7 @@ write.
    * - 0x34
      - ``BLANK_SECTOR``
      - RW
-     - [10:0] ``FIRST_ROW``, [26:16] ``LAST_ROW``, [31] ``ENABLE``; release 1.1 only, not part of the staging or committed set
+     - [10:0] ``FIRST_ROW``, [26:16] ``LAST_ROW``, [31] ``ENABLE``; in every top from release 1.1 on, not part of the staging or committed set
      - 0
 
 ``M`` is written as 0 to 8, and a larger value reads back as 8. ``N`` is
@@ -549,9 +568,9 @@ Detection blanking sector
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Release 1.1 adds a sector of azimuth in which the block reports no
-detection, such as the arc that the ship's own mast shadows. Only the top
-of release 1.1 has it, that is the layout after the blanking change
-(sign-off configuration ``scan_correlator_blanking``). In the layouts of
+detection, such as the arc that the ship's own mast shadows. Every top
+from release 1.1 on has it, starting with the layout after the blanking
+change (sign-off configuration ``scan_correlator_blanking``). In the layouts of
 release 1.0, the original and the kit-update ECO, address 0x34 reads 0 and
 ignores writes, and ``ID`` reads 0x50534331. The partition is the same in
 both releases.
@@ -574,8 +593,8 @@ and latency do not change.
 
 ``BLANK_SECTOR`` is written like the other registers, byte by byte: byte 0
 holds ``FIRST_ROW[7:0]``, byte 1 ``FIRST_ROW[10:8]``, byte 2
-``LAST_ROW[7:0]``, and byte 3 ``LAST_ROW[10:8]`` and ``ENABLE``. The other
-bits read 0. The register is not part of the staging set, so it applies
+``LAST_ROW[7:0]``, and byte 3 ``LAST_ROW[10:8]`` and ``ENABLE``. The
+register is not part of the staging set, so it applies
 without ``COMMIT`` and is not copied at row 2032.
 
 A row is blanked whole or not at all. The decision is taken at the row's
@@ -633,8 +652,8 @@ unchanged. In short, for the cell's ``detect`` bit:
    :header-rows: 1
 
    * - cell
-     - ``detect`` before release 1.3
-     - ``detect`` in release 1.3
+     - ``detect`` up to the spare-cell base of release 1.3
+     - ``detect`` from the metal-only change of release 1.3 on
    * - correlated
      - M-of-N test
      - M-of-N test
@@ -654,13 +673,15 @@ minimum range and the rule changes nothing. ``state_missed``, the
 writeback words, ``MISS_COUNT``, the fill requests, throughput and latency
 do not change, and a blanked row still reports every ``detect`` bit at 0.
 
-Only the layouts of the metal-only change have the rule (sign-off
-configurations ``segment_correlator_metal`` and ``scan_correlator_metal``),
-and there ``ID`` reads 0x50534333. The spare-cell base of release 1.3 and
-every earlier layout keep the rule of release 1.1 and their ``ID``. The
-low-power implementation of release 1.4 (``segment_correlator_lp`` and
-``scan_correlator_lp``) has the rule and ``ID`` 0x50534333 too, and every
-port of it behaves as in release 1.3 in every cycle.
+The metal-only layouts of release 1.3 (sign-off configurations
+``segment_correlator_metal`` and ``scan_correlator_metal``) and every later
+release have the rule, and there ``ID`` reads 0x50534333. The spare-cell
+base of release 1.3 and every earlier layout keep the rule of release 1.1
+and their ``ID``. In the low-power implementation of release 1.4
+(``segment_correlator_lp`` and ``scan_correlator_lp``) and the area-recovery
+layouts of release 1.5 (``segment_correlator_compact`` and
+``scan_correlator_compact``) every port behaves as in release 1.3 in every
+cycle.
 
 Resets
 ~~~~~~
@@ -688,8 +709,10 @@ Resets
        is then taken as zero state until it has been written again.
    * - ``rst_cfg_n`` alone
      - Returns every register to its reset value, the committed set,
-       ``COMMIT`` and ``BLANK_SECTOR`` included, and ends any AXI transaction
-       in progress without a response. The core keeps the set in force until the next
+       ``COMMIT`` and ``BLANK_SECTOR`` included, except ``SCAN_COUNT``,
+       ``ROW_STATUS``, ``MISS_COUNT`` and ``ROW_COUNT``, which only
+       ``rst_core_n`` clears. It ends any AXI transaction in progress without
+       a response. The core keeps the set in force until the next
        restart or turn, and then loads the committed set's reset values.
 
 While a domain is in reset, none of its ports accepts a transfer:
