@@ -239,6 +239,7 @@ module scan_correlator
   logic [4:0]            ring_row_count;
   logic [4:0]            fill_slot;
   logic [5:0]            fill_count;
+  logic [1:0]            fill_rows_pending;
   logic                  rebase;
   logic [11:0]           rebase_unwritten;
   logic                  prefetch;
@@ -320,7 +321,6 @@ module scan_correlator
   // WINDOW RING AND FILL
   logic             memory_allowed;
   logic             zero_allowed;
-  logic [1:0]       fill_rows_pending;
   logic             issue_memory;
   logic             issue_zero;
   logic [3:0]       segment_fill_valid;
