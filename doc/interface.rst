@@ -439,6 +439,10 @@ request. The block matches
 words to outstanding requests in order and drops any word whose
 ``fill_row`` differs from the oldest outstanding request's row.
 
+The block takes the words of every request that it has issued whatever
+``wb_ready`` and ``conv_ready`` do, so the controller may serve the two
+streams one at a time.
+
 After a core reset the block takes and drops every fill word
 (``fill_ready`` high) and issues no request until it has sampled
 ``fill_idle`` high, so that a response to a request from before the reset

@@ -40,7 +40,11 @@ Each partition takes one cell a cycle and runs one pipeline:
   bank's capture register keeps the last word read with its address, so a
   cell whose word is already held reads nothing. With near-identity mapping
   three cycles in four leave every bank free, and fill words are written in
-  those cycles.
+  those cycles. A fill word also takes a bank while the pipeline stalls,
+  because a write with ``A_REN`` low leaves ``A_DOUT`` as the last read left
+  it (the macro's datasheet, operation table and timing diagram), so the
+  stalled read is still there for its capture. The fill port therefore never
+  waits for the output ports.
 * **Window banks.** Four 512x64 single-port SRAMs behind a wrapper that
   launches address, data, mask and enables from falling-edge registers and
   captures read data at the output pins.
@@ -157,9 +161,12 @@ fills issued (mod 64):
 * A row not written since the restart is sent as 68 zero words a
   partition, without a request. Other rows are requested, at most two
   outstanding, and only after ``fill_idle`` has been seen since the reset.
-* A row starts once its window is fetched. Its ``row_centre_slot`` is
-  counted back from the next slot, and its ``row_fill_count`` is the fill
-  count less the fills issued beyond its window.
+* A row starts once the last word of its window has gone to the partition
+  queues, so that the four partitions start it together and no partition's
+  state buffer fills while another waits for its window. Its
+  ``row_centre_slot`` is counted back from the next slot, and its
+  ``row_fill_count`` is the fill count less the fills issued beyond its
+  window.
 
 Measured with the partitions' RTL, a turn whose centre moves 2 rows further
 costs no fill stall, a move of -1 costs nothing, and a move of -3 drains
@@ -541,20 +548,22 @@ synthesized again, and each new netlist is the reference for equivalence.
 The layouts are changed with spare cells and wires only:
 
 * **Partition.** The update unit's detect bit becomes
-  ``correlated ? M-of-N : hit & missed``. In the base's netlist a NOR2 of the
-  correlated flag and ``hit`` forms the uncorrelated branch, so a spare AND2
-  of ``hit`` and the window-miss flag goes in front of that NOR2's ``hit``
-  input. The branch is off the M-of-N popcount path.
+  ``correlated ? M-of-N : hit & missed``. In the base's netlist an A21OI
+  forms the detect bit from the inverted ``hit`` (A1), the inverted
+  correlated flag (A2) and the M-of-N branch (B1), so a spare NAND2 of
+  ``hit`` and the window-miss flag takes the place of the inverted ``hit``
+  on A1. The hit input is off the M-of-N popcount path.
 * **Top.** Bit 0 of the read data register takes the other fields through
   an A21O whose B1 input is cleared while address 0x00 is read. A spare OR2
   of those fields and the address 0x00 read goes in front of B1, so that
   bit 0 of ``ID`` reads 1.
 
 The change's nets (the two inputs' nets, the spare's output and the tie net
-that the spare leaves, four at each level) are routed alone on Metal2 to
+that the spare leaves, and at the partition the inverted ``hit`` that A1
+leaves, so five there and four at the top) are routed alone on Metal2 to
 Metal5. Every other net is held as it is: a routing session from the
 patched DEF turns each of them into a special net with its wires and vias
-as fixed shapes, routes the four nets, and their wiring alone is spliced
+as fixed shapes, routes the change's nets, and their wiring alone is spliced
 into the patched DEF. Metal1 cannot be held, because each used spare pin
 takes a new Via1 whose Metal1 enclosure is a new shape, so the change costs
 at most the Metal1 to Metal5 and Via1 to Via4 masks. TopVia1 and TopMetal1
