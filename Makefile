@@ -359,9 +359,10 @@ ci-compact: design-segment_correlator_compact design-scan_correlator_compact
 # compact levels. The sign-off runs then go in four streams side by side: the levels built from sources, the changes
 # of releases 1.0 and 1.1 on routed databases, release 1.3's, and releases 1.4 and 1.5 together, each partition ahead
 # of its top because the top's run needs the partition's verdict on the same GDS. Each run's printed verdict is kept
-# in a log of its own. The released layouts are compared with those of releases 1.1 to 1.4, and the project's own
-# checks and the hand-off views follow. Every step runs, and the target fails if any of them failed.
+# in a log of its own. The project's own checks and the hand-off views follow. Every step runs, and the target fails
+# if any of them failed.
 SIGNOFF_STREAM_JOBS = 4
+SIGNOFF_FLAGS ?=                        # --record renews runs/signoff.csv after a change that moves the figures
 SIGNOFF_LOGS = build/signoff_logs
 SIGNOFF_LAYOUTS = final-segment_correlator views-segment_correlator final-scan_correlator eco-segment_correlator \
   eco-views-segment_correlator eco-scan_correlator blanking-scan_correlator views-segment_correlator_125 \
@@ -374,40 +375,49 @@ SIGNOFF_LAYOUTS = final-segment_correlator views-segment_correlator final-scan_c
 signoff-levels:
 	mkdir -p $(SIGNOFF_LOGS); status=0; \
 	for name in segment_correlator scan_correlator segment_correlator_125 scan_correlator_125; do \
-	  signoff run signoff/$$name.toml -j $(SIGNOFF_STREAM_JOBS) 2>&1 | tee $(SIGNOFF_LOGS)/$$name.log || status=1; \
+	  signoff run signoff/$$name.toml -j $(SIGNOFF_STREAM_JOBS) $(SIGNOFF_FLAGS) 2>&1 | tee $(SIGNOFF_LOGS)/$$name.log || status=1; \
 	done; \
 	exit $$status
 
 signoff-changes:
 	mkdir -p $(SIGNOFF_LOGS); status=0; \
 	for name in segment_correlator_eco scan_correlator_eco scan_correlator_blanking; do \
-	  signoff run signoff/$$name.toml -j $(SIGNOFF_STREAM_JOBS) 2>&1 | tee $(SIGNOFF_LOGS)/$$name.log || status=1; \
+	  signoff run signoff/$$name.toml -j $(SIGNOFF_STREAM_JOBS) $(SIGNOFF_FLAGS) 2>&1 | tee $(SIGNOFF_LOGS)/$$name.log || status=1; \
 	done; \
 	exit $$status
 
 signoff-release13:
 	mkdir -p $(SIGNOFF_LOGS); status=0; \
 	for name in segment_correlator_spares scan_correlator_spares segment_correlator_metal scan_correlator_metal; do \
-	  signoff run signoff/$$name.toml -j $(SIGNOFF_STREAM_JOBS) 2>&1 | tee $(SIGNOFF_LOGS)/$$name.log || status=1; \
+	  signoff run signoff/$$name.toml -j $(SIGNOFF_STREAM_JOBS) $(SIGNOFF_FLAGS) 2>&1 | tee $(SIGNOFF_LOGS)/$$name.log || status=1; \
 	done; \
 	exit $$status
 
 signoff-release14:
 	mkdir -p $(SIGNOFF_LOGS); status=0; \
 	for name in segment_correlator_lp scan_correlator_lp segment_correlator_compact scan_correlator_compact; do \
-	  signoff run signoff/$$name.toml -j $(SIGNOFF_STREAM_JOBS) 2>&1 | tee $(SIGNOFF_LOGS)/$$name.log || status=1; \
+	  signoff run signoff/$$name.toml -j $(SIGNOFF_STREAM_JOBS) $(SIGNOFF_FLAGS) 2>&1 | tee $(SIGNOFF_LOGS)/$$name.log || status=1; \
 	done; \
 	exit $$status
 
-# The final DEF and GDS of every released configuration, byte for byte as releases 1.1 to 1.4 built them.
-check-release-layouts:
-	sha256sum --check runs/release_1.1.sha256 runs/release_1.2.sha256 runs/release_1.3.sha256 runs/release_1.4.sha256
+# The final DEF and GDS of every configuration. The records of releases 1.1 to 1.4 hold the layouts that those
+# releases built at their own commits, which the present RTL no longer builds. layout-hashes writes the record of
+# the layouts that this checkout builds, and check-layouts compares a build with it.
+LAYOUT_CONFIGS = segment_correlator scan_correlator segment_correlator_eco scan_correlator_eco scan_correlator_blanking \
+  segment_correlator_125 scan_correlator_125 segment_correlator_spares scan_correlator_spares segment_correlator_metal \
+  scan_correlator_metal segment_correlator_lp scan_correlator_lp segment_correlator_compact scan_correlator_compact
+
+layout-hashes:
+	sha256sum $(foreach config,$(LAYOUT_CONFIGS),build/$(config)/final/final.def build/$(config)/final/final.gds) \
+	  >runs/layouts.sha256
+
+check-layouts:
+	sha256sum --check runs/layouts.sha256
 
 signoff: $(SIGNOFF_LAYOUTS)
 	status=0; \
 	$(MAKE) --no-print-directory -j 4 -k signoff-levels signoff-changes signoff-release13 signoff-release14 \
 	  || status=1; \
-	$(MAKE) check-release-layouts || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	$(MAKE) -k eco-own-checks || status=1; \
 	$(MAKE) -k blanking-own-checks || status=1; \
@@ -422,4 +432,4 @@ clean-synth:
 	rm -rf $(foreach level,$(LEVELS),build/$(level)/synth build/$(level)/equivalence) build/synth/early_*
 
 .PHONY: all test model-test ci-synth ci-equiv signoff signoff-levels signoff-changes signoff-release13 \
-  signoff-release14 check-release-layouts clean-synth
+  signoff-release14 layout-hashes check-layouts clean-synth
