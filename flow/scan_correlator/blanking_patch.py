@@ -13,6 +13,8 @@ from collections import defaultdict
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*|\d+'[bBhHdD][0-9a-fA-FxXzZ_]+|\d+|\S")
 CONVERTER_BUFFER = "u_output_merge.u_converter_output"
 DETECT_BITS = (8, 17, 26, 35)
+CONVERTER_BITS = 48
+RESET_FANOUT = 8
 AZIMUTH_BITS = range(37, 48)
 READ_ADDRESS = 0x34
 ID_ADDRESS = 0x00
@@ -200,18 +202,33 @@ class Netlist:
             frontier = following
         return seen
 
+    def root(self, net):
+        # The net behind a chain of buffers and inverters, so that the copies of a buffered select count as one.
+        while True:
+            driver = self.driver.get(net)
+            if not driver or driver[0] == "<port>" or self.is_register(driver[0]):
+                return net
+            master, pins = self.cells[driver[0]]
+            if not re.match(r"sg13g2_(buf|inv)_", master):
+                return net
+            net = pins["A"]
+
     def buffer_input(self, bit):
         # The net that the output buffer takes as in_data[bit]: the nearest net that both its entries read and
-        # that no other bit's entry reads.
+        # that no other bit's entry reads, through any buffer or inverter. The entries' load selects reach every
+        # bit through copies in a buffer tree, so a copy that only this bit reads is not its data.
         spare = self.cells[self.instance(f"{CONVERTER_BUFFER}.spare_data[{bit}]")][1]["D"]
         shown = self.cells[self.instance(f"{CONVERTER_BUFFER}.out_data[{bit}]")][1]["D"]
         spare_cone = self.fan_in(spare, 5)
         shown_cone = self.fan_in(shown, 5)
         other = set()
-        for neighbour in (bit - 1, bit + 1):
-            if 0 <= neighbour < 48:
-                other |= set(self.fan_in(self.cells[self.instance(f"{CONVERTER_BUFFER}.spare_data[{neighbour}]")][1]["D"], 5))
-        candidates = [net for net in spare_cone if net in shown_cone and net not in other and net != spare
+        for neighbour in range(CONVERTER_BITS):
+            if neighbour == bit:
+                continue
+            for entry in ("spare_data", "out_data"):
+                root = self.cells[self.instance(f"{CONVERTER_BUFFER}.{entry}[{neighbour}]")][1]["D"]
+                other |= {self.root(net) for net in self.fan_in(root, 5)}
+        candidates = [net for net in spare_cone if net in shown_cone and self.root(net) not in other and net != spare
                       and not (self.driver.get(net) and self.driver[net][0] != "<port>" and self.is_register(self.driver[net][0]))]
         if not candidates:
             raise PatchError(f"{self.path}: no input net found for output buffer bit {bit}")
@@ -255,6 +272,28 @@ class Patch:
                         old_pins = self.old.cells[name][1]
                         if pin in old_pins:
                             self.fixed[pins[pin]] = ("net", old_pins[pin])
+
+    def reset_net(self, name, pin, net):
+        # A new register takes its reset from the leaf net of an unchanged register that shares it, one with room
+        # under the fanout limit and nearest in the hierarchy. A leaf at the limit would be split by repair, which
+        # puts buffers into the reset tree in front of every other register on that branch.
+        choices = []
+        for other, (master, pins) in self.new.cells.items():
+            if other == name or pins.get(pin) != net or not self.new.is_register(other) or other not in self.old.cells:
+                continue
+            leaf = self.old.cells[other][1].get(pin)
+            if leaf is None:
+                continue
+            shared = 0
+            for part, other_part in zip(name.split("."), other.split(".")):
+                if part != other_part:
+                    break
+                shared += 1
+            loads = len(self.old.loads[leaf])
+            choices.append((loads >= RESET_FANOUT, -shared, loads, leaf))
+        if not choices:
+            return self.resolve(net)
+        return ("net", min(choices)[3])
 
     def resolve(self, net):
         if net in self.copied:
@@ -317,6 +356,8 @@ class Patch:
                     self.connections.append((name, pin, written))
                 elif pin == "RESET_B" and written:
                     self.connections.append((name, pin, ("tie", 1)))
+                elif pin in ("RESET_B", "SET_B"):
+                    self.connections.append((name, pin, self.reset_net(name, pin, net)))
                 else:
                     self.connections.append((name, pin, self.resolve(net)))
         return added
