@@ -3,10 +3,12 @@
 source [file join [file dirname [info script]] low_power.tcl]
 
 # FLOORPLAN
-# Cells and banks before scan fill 68% of the core, 1:1.5, with the bank stack centred across it. The pins go back
-# to the north edge in their released order, layer, pitch and clock spacing, at the positions of the new width.
-unset die_size pin_def
-set target_utilization 0.68
+# Cells and banks before scan fill 68% of the core, 1:1.5, with the bank stack centred across it. The outline is the
+# one that 68% gave on the low-power netlist, fixed so that a change of the netlist does not move the chip's
+# floorplan; the utilization check holds it within a point of 68%. The pins go back to the north edge in their
+# released order, layer, pitch and clock spacing, at the positions of the new width.
+unset pin_def
+set die_size {915.84 1364.58}
 
 # PLACEMENT
 # With the strips beside banks 2 and 3 closed to logic, nearly every cell lies in the band north of the stack, which
