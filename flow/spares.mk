@@ -83,11 +83,19 @@ $(BUILD)/$1_metal/metal/inputs.sha: $(filter $(BUILD)/%,$(call inputs_metal,$1))
 	@sha256sum $(call inputs_metal,$1) | cut -d " " -f 1 | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
+# With every other net held, the tie net that a used spare leaves can have a pin that the router cannot reach.
+# The change is then made again with the next nearest spare of its kind, up to the third.
 $(BUILD)/$1_metal/final/final.odb: $(BUILD)/$1_metal/metal/inputs.sha
-	$(call metal_env,$1) $(PNR) -exit -no_init -threads $(PNR_THREADS) -log $(BUILD)/$1_metal/metal/patch.log \
-	  flow/$1/metal.tcl
-	$(call metal_env,$1) $(PNR) -exit -no_init -threads $(PNR_THREADS) -log $(BUILD)/$1_metal/metal/route.log \
-	  flow/lib/metal_route.tcl
+	for rank in 0 1 2; do \
+	  if $(call metal_env,$1) FLOW_SPARE_RANK=$$$$rank $(PNR) -exit -no_init -threads $(PNR_THREADS) \
+	       -log $(BUILD)/$1_metal/metal/patch.log flow/$1/metal.tcl \
+	     && $(call metal_env,$1) FLOW_SPARE_RANK=$$$$rank $(PNR) -exit -no_init -threads $(PNR_THREADS) \
+	       -log $(BUILD)/$1_metal/metal/route.log flow/lib/metal_route.tcl; then \
+	    break; \
+	  fi; \
+	  echo "METAL: the change with spare rank $$$$rank did not route" | tee -a $(BUILD)/$1_metal/metal/attempts.txt; \
+	  if [ $$$$rank = 2 ]; then exit 1; fi; \
+	done
 	$(PYTHON) flow/lib/splice_nets.py $(BUILD)/$1_metal/metal/patch.def $(BUILD)/$1_metal/metal/routed.def \
 	  $(BUILD)/$1_metal/metal/nets.txt $(BUILD)/$1_metal/metal/final.def
 	$(call metal_env,$1) $(PNR) -exit -no_init -threads $(PNR_THREADS) -log $(BUILD)/$1_metal/metal/final.log \

@@ -60,11 +60,11 @@ proc source_register {net} {
 }
 
 # SPARE CHOICE
-# The unused spare of a kind whose cluster lies nearest the point. A spare is unused while its inputs are on a
-# cluster tie net.
+# The unused spare of a kind whose cluster lies nearest the point, or the next nearest for a FLOW_SPARE_RANK of 1 and
+# so on. A spare is unused while its inputs are on a cluster tie net.
 proc nearest_spare {kind x y} {
-  set best ""
-  set best_distance 1e9
+  set rank [expr {[info exists ::env(FLOW_SPARE_RANK)] ? $::env(FLOW_SPARE_RANK) : 0}]
+  set found {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {![string match "spare_c*_${kind}_*" [$inst getName]]} continue
     set used 0
@@ -75,16 +75,12 @@ proc nearest_spare {kind x y} {
     }
     if {$used} continue
     lassign [inst_centre $inst] sx sy
-    set distance [expr {hypot($sx - $x, $sy - $y)}]
-    if {$distance < $best_distance} {
-      set best $inst
-      set best_distance $distance
-    }
+    lappend found [list $inst [expr {hypot($sx - $x, $sy - $y)}]]
   }
-  if {$best eq ""} {
-    error "METAL: no unused spare $kind"
+  if {[llength $found] <= $rank} {
+    error "METAL: no unused spare $kind of rank $rank"
   }
-  return [list $best $best_distance]
+  return [lindex [lsort -real -index 1 $found] $rank]
 }
 
 # CONNECTIONS

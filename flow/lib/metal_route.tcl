@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] kit_update.tcl]
 # SCRATCH SESSION
 # The router moves neighbours of the nets that it routes, even where their wiring is fixed. Here every net outside
 # the change is turned into a special net whose wires and vias stay as special shapes, so that the router can only
-# go round them, and the change's nets alone are routed, on Metal2 to Metal5. Their wiring is then spliced into the
+# go round them, and the change's nets alone are routed, on Metal1 to Metal5. Their wiring is then spliced into the
 # patched DEF. The session starts from the DEF, as converting nets of a database read whole stops the tool.
 read_views_at [list $slow_corner]
 set folder $build_dir/metal
@@ -47,9 +47,9 @@ foreach net [$block getNets] {
 puts "METAL: [llength $held] nets held, [llength $change] to route: [join $change]"
 
 # ROUTING
-set_routing_layers -signal Metal2-Metal5
+set_routing_layers -signal Metal1-Metal5
 global_route -congestion_report_file $folder/congestion.rpt
-detailed_route -output_drc $folder/route_drc.rpt -bottom_routing_layer Metal2 -top_routing_layer Metal5 -verbose 1
+detailed_route -output_drc $folder/route_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer Metal5 -verbose 1
 
 # Only the change's nets are taken from this session, so the held nets go back to plain nets without wiring before
 # the DEF is written. Some of their shapes, such as pin-access patches, have no form as a special wire.
