@@ -374,11 +374,11 @@ R21, R25, R26 and R27 were found against the dropped bit.
        of which can move a frozen layer.
      - serious
      - ``layers`` keeps TopVia1 and TopMetal1 only. The change's nets alone
-       are routed, on Metal2 to Metal5, with every other net held as fixed
+       are routed, on Metal1 to Metal5, with every other net held as fixed
        special wiring, so the change costs at most the Metal1 to Metal5 and
        Via1 to Via4 masks.
      - ``[frozen]`` (``base_layers``, ``layers``) and the goal
-       ``metal_nets_rerouted`` (at most the change's four nets) of both
+       ``metal_nets_rerouted`` (at most the change's five nets at the partition and four at the top) of both
        metal configurations
    * - R21
      - Release 1.1's worst functional path (+0.329 ns, slow corner) runs

@@ -666,13 +666,13 @@ in use:
    * - partition, each of the four
      - 27
      - 540
-     - ``spare_c23_and2_0``
+     - ``spare_c23_nand2_0``
      - 539
    * - top
-     - 35
-     - 700
-     - ``spare_c06_or2_0``
-     - 699
+     - 38
+     - 760
+     - ``spare_c09_or2_0``
+     - 759
 
 A later change that uses a spare flip-flop must join it to a scan chain
 between two registers of its own clock leaf, because a metal-only change

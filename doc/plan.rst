@@ -560,7 +560,7 @@ The layouts are changed with spare cells and wires only:
 
 The change's nets (the two inputs' nets, the spare's output and the tie net
 that the spare leaves, and at the partition the inverted ``hit`` that A1
-leaves, so five there and four at the top) are routed alone on Metal2 to
+leaves, so five there and four at the top) are routed alone on Metal1 to
 Metal5. Every other net is held as it is: a routing session from the
 patched DEF turns each of them into a special net with its wires and vias
 as fixed shapes, routes the change's nets, and their wiring alone is spliced
