@@ -462,11 +462,12 @@ close $channel
 # REPAIR
 # Cells of the start database are left as they are, so that their places and the clock tree stay frozen. Repair
 # sizes the new cells and adds buffers, and hold gets the same margin and input offset as the kit-update ECO. The
-# start met setup in both modes, so setup is repaired with a small margin, which leaves the unchanged paths alone.
+# start met setup in both modes, so setup is repaired on the patch's paths alone. Its margin of 0.3 ns covers the
+# repair's estimate of the blanking compare's wires, which read 0.25 ns better than the routed extraction.
 # Shift mode is not repaired: the patch adds only scan paths and paths behind the configuration reset there, and
 # every repair pass resizes all that it may touch, which the count of changed cells cannot afford.
 set eco_hold_margin 0.02
-set eco_setup_margin 0.05
+set eco_setup_margin 0.3
 proc lock_cells {names} {
   set locked {}
   foreach name $names {
@@ -502,6 +503,48 @@ foreach bterm [$block getBTerms] {
 foreach inst $clock_cells {
   $inst setDoNotTouch 1
 }
+
+# Repair leaves the reset trees of the start database alone where the patch adds no load. It would otherwise
+# buffer them against switching neighbours, which lengthens the recovery paths of shift mode, and shift mode is not
+# repaired here.
+set reset_nets {}
+set visited [dict create]
+set start_names [dict create]
+foreach name $start_cells {
+  dict set start_names $name 1
+}
+foreach port {rst_core_n rst_cfg_n rst_det_n} {
+  set frontier [list [[$block findBTerm $port] getNet]]
+  while {[llength $frontier]} {
+    set following {}
+    foreach net $frontier {
+      if {[dict exists $visited [$net getName]]} continue
+      dict set visited [$net getName] 1
+      set patched 0
+      foreach iterm [$net getITerms] {
+        if {![dict exists $start_names [[$iterm getInst] getName]]} {
+          set patched 1
+        }
+      }
+      if {!$patched && ![$net isDoNotTouch]} {
+        $net setDoNotTouch 1
+        lappend reset_nets $net
+      }
+      foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {![$iterm isInputSignal] || [$master isSequential]
+            || ![regexp {^sg13g2_(buf|inv|mux2)_} [$master getName]]} continue
+        foreach output [[$iterm getInst] getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend following [$output getNet]
+          }
+        }
+      }
+    }
+    set frontier $following
+  }
+}
+puts "ECO: [llength $reset_nets] reset tree nets left as they are"
 estimate_parasitics -placement
 report_to $folder/patched.rpt report_worst_slack -max -digits 3
 report_to $folder/patched.rpt -append report_worst_slack -min -digits 3
@@ -521,6 +564,9 @@ foreach name $start_cells {
   if {$inst ne "NULL"} {
     $inst setDoNotTouch 0
   }
+}
+foreach net $reset_nets {
+  $net setDoNotTouch 0
 }
 
 # ROUTING OF THE CHANGED NETS
