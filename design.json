@@ -59,8 +59,8 @@
       "+test=core_reset",
       "+test=cfg_reset",
       "+test=heading_back",
-      "+test=backpressure +seed=2",
-      "+test=slow_output"
+      "+test=backpressure,single_port +seed=2",
+      "+test=slow_output,late_last_word"
     ]
   },
   "spec": "doc/interface.rst",

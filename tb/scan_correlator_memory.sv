@@ -33,6 +33,10 @@ module scan_correlator_memory (
   int gap_max = 3;
   int latency_min = 2;
   int latency_max = 6;
+  int last_word_pause = 0;    // idle cycles before the last word of every response
+  int burst_max = 0;          // words in a run of bursty fill, 0 for none
+  int burst_gap_max = 0;
+  bit single_port = 0;        // no writeback word taken while an offered fill word waits
   bit requests_forbidden = 0;
   bit checking = 0;
 
@@ -107,6 +111,12 @@ module scan_correlator_memory (
   int          old_responses = 0;
   int          fill_beat = 0;
   int          delay = 0;
+  int          burst_left = 0;
+  logic        writeback_draw = 0;
+
+  // A controller with one memory port serves one stream at a time, so it refuses writeback in
+  // every cycle in which its fill word is offered and not taken.
+  assign wb_ready = writeback_draw && !(single_port && fill_valid && !fill_ready);
 
   initial begin
     fill_req_ready = 0;
@@ -115,7 +125,6 @@ module scan_correlator_memory (
     fill_row = 0;
     fill_last = 0;
     fill_idle = 1;
-    wb_ready = 0;
   end
 
   always @(posedge clk_core) begin
@@ -135,6 +144,15 @@ module scan_correlator_memory (
         if (old_responses > 0)
           old_responses--;
         delay = pick(latency_min, latency_max);
+      end else if (fill_beat == 255 && last_word_pause > 0) begin
+        delay = last_word_pause;
+      end else if (burst_max > 0) begin
+        if (burst_left > 0)
+          burst_left--;
+        if (burst_left == 0) begin
+          delay = pick(1, burst_gap_max);
+          burst_left = pick(1, burst_max);
+        end
       end else begin
         delay = chance(gap_percent) ? pick(1, gap_max) : 0;
       end
@@ -180,7 +198,7 @@ module scan_correlator_memory (
     fill_idle <= pending_rows.size() == 0;
 
     fill_req_ready <= chance(request_ready_percent);
-    wb_ready <= chance(writeback_ready_percent);
+    writeback_draw <= chance(writeback_ready_percent);
   end
 
   // REQUEST STREAM
@@ -257,5 +275,55 @@ module scan_correlator_memory (
     wb_waiting = 0;
     request_waiting = 0;
   end
+
+  // SET-UP
+  // A later test of the run gets a new controller, with the core reset asserted. The random states
+  // are the testbench's to restore.
+  function automatic void set_up();
+    request_ready_percent = 100;
+    writeback_ready_percent = 100;
+    gap_percent = 0;
+    gap_max = 3;
+    latency_min = 2;
+    latency_max = 6;
+    last_word_pause = 0;
+    burst_max = 0;
+    burst_gap_max = 0;
+    single_port = 0;
+    requests_forbidden = 0;
+    checking = 0;
+
+    errors = 0;
+    requests_taken = 0;
+    requested_rows.delete();
+    words_sent = 0;
+    response_started = 0;
+    writeback_busy = 0;
+    draining = 0;
+    written.delete();
+
+    pending_rows.delete();
+    response_words.delete();
+    old_responses = 0;
+    fill_beat = 0;
+    delay = 0;
+    burst_left = 0;
+    writeback_draw = 0;
+    fill_req_ready = 0;
+    fill_valid = 0;
+    fill_data = 0;
+    fill_row = 0;
+    fill_last = 0;
+    fill_idle = 1;
+
+    request_waiting = 0;
+    request_row_held = 0;
+    wb_beat = 0;
+    wb_current_row = 0;
+    wb_waiting = 0;
+    wb_data_held = 0;
+    wb_row_held = 0;
+    wb_flags_held = 0;
+  endfunction
 
 endmodule

@@ -842,6 +842,14 @@ module scan_correlator_tb;
   longint beats_checked = 0;
   int     rows_checked = 0;
 
+  typedef struct {
+    int     azimuth;
+    longint first_cycle;
+    int     cycles;
+  } span_t;
+
+  span_t  conv_spans [$];   // each row's first converter beat and the cycles to its last
+
   logic        conv_waiting = 0;
   logic [47:0] conv_held = 0;
 
@@ -902,6 +910,7 @@ module scan_correlator_tb;
       if (throughput < lowest_throughput)
         lowest_throughput = throughput;
       throughput_rows++;
+      conv_spans.push_back('{row.azimuth, conv_row_start, int'(core_cycle - conv_row_start + 1)});
       if (row.options > 0)
         miss_count += row_misses[conv_rows * MOST_OPTIONS + first_alive(row.alive)];
       if (miss_count > 64'hffff_ffff)
@@ -1534,32 +1543,214 @@ module scan_correlator_tb;
     check_status();
   endtask
 
+  // MEMORY PORT WATCH
+  // A fill word waits only for the partitions' banks. A partition takes a 68-word fill row within
+  // 100 cycles of its first offer, and a stalled output stops the reads that would delay it, so
+  // no word may wait longer at the port, whatever the outputs do. Writeback also waits out the
+  // controller's own pauses of at most 180 cycles. The runs between pauses are longer than the
+  // fill limit, so one fill wait cannot join two pauses, and 20 cycles cover the registered ready.
+  localparam int FILL_WAIT_LIMIT = 100;
+  localparam int WRITEBACK_PAUSE_MAX = 180;
+  localparam int WRITEBACK_WAIT_LIMIT = WRITEBACK_PAUSE_MAX + FILL_WAIT_LIMIT + 20;
+
+  bit watching = 0;
+  bit ports_stalled = 0;
+  int fill_wait = 0;
+  int writeback_wait = 0;
+  int longest_fill_wait = 0;
+  int longest_writeback_wait = 0;
+
+  always @(posedge clk_core) begin
+    fill_wait = rst_core_n && fill_valid && !fill_ready ? fill_wait + 1 : 0;
+    writeback_wait = rst_core_n && wb_valid && !wb_ready ? writeback_wait + 1 : 0;
+    if (watching && !ports_stalled) begin
+      if (fill_wait > longest_fill_wait)
+        longest_fill_wait = fill_wait;
+      if (writeback_wait > longest_writeback_wait)
+        longest_writeback_wait = writeback_wait;
+      if (fill_wait > FILL_WAIT_LIMIT || writeback_wait > WRITEBACK_WAIT_LIMIT) begin
+        ports_stalled = 1;
+        fail($sformatf("memory ports stalled: fill word of row %0d waiting %0d cycles, writeback word of row %0d waiting %0d cycles (fill_ready %0d, wb_ready %0d, conv_ready %0d, det_ready %0d)",
+                       fill_row, fill_wait, wb_row, writeback_wait, fill_ready, wb_ready, conv_ready, det_ready));
+      end
+    end
+  end
+
+  // CONTROLLER PAUSES
+  bit pausing = 0;
+
+  task automatic pause_writeback();
+    while (pausing) begin
+      wait_core_cycles(pick(FILL_WAIT_LIMIT + 10, FILL_WAIT_LIMIT + 50));
+      memory.writeback_ready_percent = 0;
+      wait_core_cycles(pick(60, WRITEBACK_PAUSE_MAX));
+      memory.writeback_ready_percent = 100;
+    end
+  endtask
+
+  task automatic pause_converter();
+    while (pausing) begin
+      wait_core_cycles(pick(300, 900));
+      conv_ready_percent = 0;
+      wait_core_cycles(pick(60, 180));
+      conv_ready_percent = 100;
+    end
+  endtask
+
+  // The controller answers at once and takes no writeback word while its fill word waits. Row
+  // 2032 copies the translated set, and row 300 restarts under it.
+  task automatic test_single_port();
+    settings_t settings;
+    int rows;
+
+    memory.latency_min = 0;
+    memory.latency_max = 0;
+    memory.single_port = 1;
+    rows = 24;
+    void'($value$plusargs("rows=%d", rows));
+    start_up();
+    write_register(ADDRESS_RESTART_ROWS, 32'd4095);
+    settings = make_settings((chance(50) ? 1 : -1) * pick(2048, 4096), (chance(50) ? 1 : -1) * pick(2048, 4096), 0,
+                             2, 3, 128, pick(0, 15));
+    write_settings(settings, 1);
+    $display("translation %0d %0d, min_range %0d, %0d rows from row 300", signed16(settings.tx),
+             signed16(settings.ty), settings.min_range, rows);
+
+    watching = 1;
+    pausing = 1;
+    fork
+      pause_writeback();
+      pause_converter();
+    join_none
+    fork
+      begin
+        send_row(2032);
+        send_rows(300, rows);
+        wait_quiet();
+      end
+      wait (ports_stalled);
+    join_any
+    disable fork;
+    pausing = 0;
+    memory.writeback_ready_percent = 100;
+    conv_ready_percent = 100;
+    $display("longest waits: fill word %0d cycles, writeback word %0d cycles", longest_fill_wait, longest_writeback_wait);
+    if (!ports_stalled)
+      check_status();
+  endtask
+
+  // Every response pauses before its last word, so the four partitions receive the last words of
+  // a window at different times. The row must still leave at 0.8.
+  localparam int SPAN_LIMIT = 320;
+
+  task automatic test_late_last_word();
+    int bursty_rows;
+    int waiting_rows;
+    int spacing;
+    int detector_row_cycles;   // 256 beats of clk_det, 368 cycles at 115 MHz
+
+    memory.latency_min = 0;
+    memory.latency_max = 0;
+    memory.last_word_pause = 40;
+    start_up();
+    write_register(ADDRESS_RESTART_ROWS, 32'd4095);
+
+    // row 300 waits for its whole window
+    send_row(2032);
+    send_row(300);
+    send_row(301);
+    wait_quiet();
+
+    // bursty fill, slower than the detector, so that successors wait for their window
+    memory.last_word_pause = 0;
+    memory.burst_max = 33;
+    memory.burst_gap_max = 60;
+    bursty_rows = 16;
+    void'($value$plusargs("rows=%d", bursty_rows));
+    send_rows(302, bursty_rows);
+    wait_quiet();
+
+    // spans
+    detector_row_cycles = int'(256 * 12.5 / core_period);
+    waiting_rows = 0;
+    foreach (conv_spans[index]) begin
+      spacing = index > 0 ? int'(conv_spans[index].first_cycle - conv_spans[index - 1].first_cycle) : 0;
+      $display("row %0d: 256 converter beats in %0d cycles, %0d cycles after the row before", conv_spans[index].azimuth,
+               conv_spans[index].cycles, spacing);
+      if (conv_spans[index].cycles > SPAN_LIMIT)
+        fail($sformatf("row %0d took %0d cycles for its 256 converter beats, more than %0d", conv_spans[index].azimuth,
+                       conv_spans[index].cycles, SPAN_LIMIT));
+      if (index >= 3 && spacing > detector_row_cycles + 32)
+        waiting_rows++;
+    end
+    if (conv_spans.size() != 3 + bursty_rows)
+      fail($sformatf("%0d rows reached the converter, expected %0d", conv_spans.size(), 3 + bursty_rows));
+    $display("%0d of %0d rows with bursty fill waited for their window", waiting_rows, bursty_rows);
+    if (waiting_rows < bursty_rows / 2)
+      fail("too few rows with bursty fill waited for their window");
+    check_status();
+  endtask
+
   // RUN
   realtime watchdog_limit = 0;
 
+  realtime test_start = 0;   // the watchdog counts from the start of each test
+
   initial begin
     wait (watchdog_limit > 0);
-    #(watchdog_limit);
+    while ($realtime < test_start + watchdog_limit)
+      #(test_start + watchdog_limit - $realtime);
     $display("ERROR at %0t: watchdog, the run did not finish", $realtime);
     $display("BENCH FAIL watchdog");
     $finish;
   end
 
+  // TEST LIST
+  typedef string names_t [$];
+
+  function automatic names_t split_names(input string list);
+    names_t names;
+    int first;
+    first = 0;
+    for (int index = 0; index <= list.len(); index++)
+      if (index == list.len() || list[index] == ",") begin
+        names.push_back(list.substr(first, index - 1));
+        first = index + 1;
+      end
+    return names;
+  endfunction
+
+  // The random states as seeded at time zero, restored for every later test of the run, so that
+  // each test draws the numbers it would draw alone.
+  int unsigned seeded_random = 0;
+  int unsigned seeded_memory_random = 0;
+  int unsigned seeded_image = 0;
+  int unsigned seeded_axi_random = 0;
+  int          axi_ready_percent = 0;
+
   initial begin
-    string test_name;
+    string test_list;
+    names_t tests;
     int seed;
     int case_errors;
+    int run_errors;
 
-    test_name = "workload";
+    test_list = "workload";
     seed = 1;
-    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("test=%s", test_list));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("printed=%d", most_printed));
     verbose = $test$plusargs("verbose");
+    tests = split_names(test_list);
     random_state = random_state ^ (32'(seed) * 32'h85eb_ca6b);
     memory.random_state = memory.random_state ^ (32'(seed) * 32'hc2b2_ae35);
     memory.image_seed = memory.image_seed ^ 32'(seed);
     axi.random_state = axi.random_state ^ (32'(seed) * 32'h27d4_eb2f);
+    seeded_random = random_state;
+    seeded_memory_random = memory.random_state;
+    seeded_image = memory.image_seed;
+    seeded_axi_random = axi.random_state;
+    axi_ready_percent = axi.ready_percent;
     committed = '{RESET_SETTINGS};
     in_force = '{RESET_SETTINGS};
     log_staging();
@@ -1572,6 +1763,26 @@ module scan_correlator_tb;
     end
 
     watchdog_limit = 1200000.0;
+    run_errors = 0;
+    foreach (tests[index]) begin
+      // processes that the test before left running are stopped first
+      if (index > 0) begin
+        disable fork;
+        restart();
+      end
+      run_test(tests[index], seed);
+      run_errors += errors;
+    end
+    if (run_errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d errors", run_errors);
+    $finish;
+  end
+
+  // ONE TEST
+  task automatic run_test(input string test_name, input int seed);
+    test_start = $realtime;
     $display("test %s, seed %0d", test_name, seed);
     case (test_name)
       "workload":     test_workload();
@@ -1582,6 +1793,8 @@ module scan_correlator_tb;
       "cfg_reset":    test_cfg_reset();
       "heading_back": test_heading_back();
       "slow_output":  test_slow_output();
+      "single_port":  test_single_port();
+      "late_last_word": test_late_last_word();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
 
@@ -1594,10 +1807,129 @@ module scan_correlator_tb;
     $display("%0d rows and %0d beats checked, %0d fill requests, %0d errors", rows_total, beats_checked,
              memory.requests_taken, errors);
     if (errors == 0)
-      $display("BENCH PASS");
+      $display("test %s passed", test_name);
     else
-      $display("BENCH FAIL %0d errors", errors);
-    $finish;
-  end
+      $display("test %s failed", test_name);
+  endtask
+
+  // NEXT TEST
+  // A later test of the run starts from the state of time zero. The clocks run on, so the bench is
+  // set up at a falling clk_core edge ahead of a rising clk_cfg edge, as at time zero, and the test's
+  // start_up() then releases the resets at the same clk_core and clk_cfg phases. clk_det keeps the
+  // phase it has.
+  task automatic restart();
+    checking = 0;
+    memory.checking = 0;
+    axi.checking = 0;
+    #(core_period * 0.37);
+    rst_core_n = 0;
+    rst_cfg_n = 0;
+    rst_det_n = 0;
+    det_valid = 0;
+    det_data = 0;
+    det_first = 0;
+    det_row = 0;
+    do
+      @(negedge clk_core);
+    while (clk_cfg);
+
+    // random numbers and errors
+    random_state = seeded_random;
+    errors = 0;
+    notes = 0;
+
+    // register model
+    staging = RESET_SETTINGS;
+    commit_bit = 0;
+    restart_rows = 0;
+    committed = '{RESET_SETTINGS};
+    in_force = '{RESET_SETTINGS};
+    committed_epoch = 0;
+    in_force_epoch = 0;
+    copied_since_cfg_reset = 0;
+    commit_turn = 0;
+    history_settings.delete();
+    history_commit.delete();
+    history_time.delete();
+    reads_expected.delete();
+
+    // detector driver and port model
+    amplitude_high_percent = 40;
+    detector_gap_percent = 0;
+    driver_row = -1;
+    driver_beat = 0;
+    sent.delete();
+    row_beats.delete();
+    next_row_id = 0;
+    port_row = -1;
+    port_azimuth = 0;
+    port_beats = 0;
+    ready_wait = -1;
+
+    // core model
+    processed.delete();
+    row_settings.delete();
+    row_misses.delete();
+    expected_conv.delete();
+    expected_wb.delete();
+    processed_count = 0;
+    previous_azimuth = -1;
+    parity = 0;
+    rows_since_restart = 0;
+    scan_count = 0;
+    miss_count = 0;
+    last_memory_row = 0;
+    row_started = 0;
+    rows_total = 0;
+    cells_correlated = 0;
+    cells_in_guards = 0;
+    cells_inside_minimum = 0;
+    cells_missed = 0;
+    allowed_rows.delete();
+
+    // output checks
+    conv_rows = 0;
+    conv_beat = 0;
+    wb_rows = 0;
+    wb_beat = 0;
+    conv_row_start = 0;
+    lowest_throughput = 2.0;
+    throughput_rows = 0;
+    last_output = $realtime;
+    beats_checked = 0;
+    rows_checked = 0;
+    conv_spans.delete();
+    conv_waiting = 0;
+    conv_held = 0;
+    conv_ready_percent = 100;
+
+    // background tasks and port watch
+    polling = 0;
+    poller_busy = 0;
+    watching = 0;
+    ports_stalled = 0;
+    fill_wait = 0;
+    writeback_wait = 0;
+    longest_fill_wait = 0;
+    longest_writeback_wait = 0;
+    pausing = 0;
+
+    // models
+    memory.set_up();
+    memory.random_state = seeded_memory_random;
+    memory.image_seed = seeded_image;
+    axi.random_state = seeded_axi_random;
+    axi.ready_percent = axi_ready_percent;
+    axi.errors = 0;
+    axi.write_cycle = 0;
+    axi.read_cycle = 0;
+    axi.cfg_awvalid = 0;
+    axi.cfg_wvalid = 0;
+    axi.cfg_bready = 0;
+    axi.cfg_arvalid = 0;
+    axi.cfg_rready = 0;
+
+    log_staging();
+  endtask
 
 endmodule

@@ -4,9 +4,9 @@ diff -ruN a/design.json b/design.json
 @@ -60,7 +60,10 @@
        "+test=cfg_reset",
        "+test=heading_back",
-       "+test=backpressure +seed=2",
--      "+test=slow_output"
-+      "+test=slow_output",
+       "+test=backpressure,single_port +seed=2",
+-      "+test=slow_output,late_last_word"
++      "+test=slow_output,late_last_word",
 +      "+test=blank_sector",
 +      "+test=blank_timing",
 +      "+test=blank_reset"
@@ -879,10 +879,10 @@ diff -ruN a/tb/scan_correlator_tb.sv b/tb/scan_correlator_tb.sv
      if (case_errors != 0) begin
        $display("ERROR: %0d golden cases disagree with the reference", case_errors);
        $display("BENCH FAIL golden cases");
-@@ -1582,6 +2208,9 @@
-       "cfg_reset":    test_cfg_reset();
-       "heading_back": test_heading_back();
+@@ -1740,6 +2366,9 @@
        "slow_output":  test_slow_output();
+       "single_port":  test_single_port();
+       "late_last_word": test_late_last_word();
 +      "blank_sector": test_blank_sector();
 +      "blank_timing": test_blank_timing();
 +      "blank_reset":  test_blank_reset();
