@@ -21,6 +21,12 @@ the top of the ECO by a functional ECO (the run record *Release 1.1*), the
 release 1.1 and makes the minimum-range detect rule in metal only, and
 release 1.4, release 1.3's function laid out again for lower power.
 
+The figures in these notes are those of each release's own release run, at
+the commits that the README names. The layouts that the present RTL builds
+keep every outline, macro site, pin, clock and port budget of those
+releases, and their sign-off figures are in the README's table (the run
+record *Rebuild of every release on the mended RTL*).
+
 Outline and pins
 ----------------
 
@@ -234,6 +240,9 @@ Fill:
   it took the request.
 * The block drops any word whose ``fill_row`` differs from the row of the
   oldest outstanding request.
+* The block takes the words of every request that it has issued whatever
+  ``wb_ready`` and ``conv_ready`` do, so a controller with one memory port
+  may serve the two streams one at a time.
 
 Writeback:
 

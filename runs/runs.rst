@@ -536,27 +536,19 @@ Runs
      - 0
      - 6,681,201 die
 
-The pictures in this folder are written by ``flow/lib/picture.tcl``
-(``make picture-LEVEL`` after placement, and with ``FLOW_PICTURE_STAGE=final``
-on the routed DEF), then reduced with ImageMagick (``convert -resize 700x
--colors 64``, 1000 pixels wide for the top). The ECO pictures come from the
-same script with ``FLOW_BUILD=build/LEVEL_eco``, the picture of the top
-of release 1.1 with ``FLOW_BUILD=build/scan_correlator_blanking``, and those
-of the 125 MHz grade with ``make picture-LEVEL_125``, and those of release
-1.3 with ``make picture-LEVEL_spares`` and ``picture-LEVEL_metal`` (256
-colours), which also write the spare maps ``*_spares_map.png``, and
-those of release 1.4 with ``make picture-LEVEL_lp`` (256 colours, spare
-maps ``*_lp_map.png``), and those of release 1.5 with ``make
-picture-LEVEL_compact`` (spare maps ``*_compact_map.png``). The congestion
-maps of release 1.5 come from ``flow/lib/congestion_map.tcl`` (``make
-congestion-LEVEL_compact``, and the same script on the trial builds), 400
-pixels wide and 500 for the close views. The
-sign-off excerpts ``*_signoff.txt`` are the check lines of each
-configuration's whole run in the release run (release 1.0 for the four
-configurations it had, release 1.1 for the changed top). Those of the
-125 MHz grade are written from the ``report.json`` of each run of release
-1.2, one line a check in the order of its time, because the two streams of
-that run share one log. Those of release 1.3's four configurations are the
-check lines of each run's own log in the release 1.3 run, and those of
-release 1.4's two those of the release 1.4 run, and release 1.5's two
-those of the release 1.5 run, each with its figures line.
+The pictures in this folder are written by ``flow/lib/picture.tcl``, after
+placement for ``*_place.png`` and with ``FLOW_PICTURE_STAGE=final`` on each
+configuration's routed DEF for ``*_final.png`` (``FLOW_BUILD`` and
+``FLOW_BLOCK_DIR`` naming the configuration's build and its partition's
+views), with ``FLOW_PICTURE_SPARES=1`` for the spare maps ``*_map.png`` of
+the spare bases and the low-power and compact levels. They are reduced with
+ImageMagick (``convert -resize 700x -colors 64``, 1000 pixels wide for the
+top). The pictures of the final layouts and the placements are those of the
+layouts that the mended RTL builds (the run record *Rebuild of every release
+on the mended RTL*). The congestion maps and trial pictures of release 1.5
+come from ``flow/lib/congestion_map.tcl`` (``make congestion-LEVEL_compact``,
+and the same script on the trial builds), 400 pixels wide and 500 for the
+close views, and show the layouts of the record *Area recovery of release
+1.5*. The sign-off excerpts ``*_signoff.txt`` are the check lines of each
+configuration's own log in the release run of the mended RTL, each with its
+figures line.
