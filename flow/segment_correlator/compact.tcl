@@ -19,3 +19,9 @@ set place_density 0.85
 # Beside banks 2 and 3 the strips carry the read select's lanes and the write data north, so they hold repeaters
 # only. The capture registers and each bank's lane select stay in the pin channels.
 set repeater_strips {2 3}
+
+# CLOCK TREE
+# Leaves aim at 190 ps at the slow corner, not the low-power settings' 165 ps, which routes to about 112 ps at the
+# typical corner. On the mended netlist the 165 ps tree drew 3.24 of the partition's 16.01 mW on the workload,
+# against the goal of 16.0 mW, and this tree 3.11 of 15.87 mW.
+set clock_max_slew 0.19
