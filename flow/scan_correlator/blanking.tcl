@@ -462,12 +462,12 @@ close $channel
 # REPAIR
 # Cells of the start database are left as they are, so that their places and the clock tree stay frozen. Repair
 # sizes the new cells and adds buffers, and hold gets the same margin and input offset as the kit-update ECO. The
-# start met setup in both modes, so setup is repaired on the patch's paths alone. Its margin of 0.3 ns covers the
+# start met setup in both modes, so setup is repaired on the patch's paths alone. Its margin of 0.25 ns covers the
 # repair's estimate of the blanking compare's wires, which read 0.25 ns better than the routed extraction.
 # Shift mode is not repaired: the patch adds only scan paths and paths behind the configuration reset there, and
 # every repair pass resizes all that it may touch, which the count of changed cells cannot afford.
 set eco_hold_margin 0.02
-set eco_setup_margin 0.3
+set eco_setup_margin 0.25
 proc lock_cells {names} {
   set locked {}
   foreach name $names {
