@@ -535,6 +535,141 @@ Runs
      - 0
      - 0
      - 6,681,201 die
+   * - ``024-rebuild-on-mended-rtl``
+     - segment_correlator
+     - release sign-off
+     - +1.060
+     - 0
+     - +0.082
+     - 0
+     - 0
+     - 1,625,136 die
+   * - ``024-rebuild-on-mended-rtl``
+     - segment_correlator_eco
+     - release sign-off
+     - +0.936
+     - 0
+     - +0.058
+     - 0
+     - 0
+     - 1,625,136 die
+   * - ``024-rebuild-on-mended-rtl``
+     - scan_correlator
+     - release sign-off
+     - +0.800
+     - 0
+     - +0.082
+     - 0
+     - 0
+     - 8,622,551 die
+   * - ``024-rebuild-on-mended-rtl``
+     - scan_correlator_eco
+     - release sign-off
+     - +0.609
+     - 0
+     - +0.047
+     - 0
+     - 0
+     - 8,622,551 die
+   * - ``024-rebuild-on-mended-rtl``
+     - scan_correlator_blanking
+     - release sign-off
+     - +0.552
+     - 0
+     - +0.040
+     - 0
+     - 0
+     - 8,622,551 die
+   * - ``024-rebuild-on-mended-rtl``
+     - segment_correlator_125
+     - release sign-off
+     - +0.578
+     - 0
+     - +0.037
+     - 0
+     - 0
+     - 1,625,136 die
+   * - ``024-rebuild-on-mended-rtl``
+     - scan_correlator_125
+     - release sign-off
+     - +0.472
+     - 0
+     - +0.102
+     - 0
+     - 0
+     - 8,622,551 die
+   * - ``024-rebuild-on-mended-rtl``
+     - segment_correlator_spares
+     - release sign-off
+     - +0.936
+     - 0
+     - +0.058
+     - 0
+     - 0
+     - 1,625,136 die
+   * - ``024-rebuild-on-mended-rtl``
+     - scan_correlator_spares
+     - release sign-off
+     - +0.549
+     - 0
+     - +0.040
+     - 0
+     - 0
+     - 8,622,551 die
+   * - ``024-rebuild-on-mended-rtl``
+     - segment_correlator_metal
+     - release sign-off
+     - +0.936
+     - 0
+     - +0.058
+     - 0
+     - 0
+     - 1,625,136 die
+   * - ``024-rebuild-on-mended-rtl``
+     - scan_correlator_metal
+     - release sign-off
+     - +0.549
+     - 0
+     - +0.041
+     - 0
+     - 0
+     - 8,622,551 die
+   * - ``024-rebuild-on-mended-rtl``
+     - segment_correlator_lp
+     - release sign-off
+     - +0.854
+     - 0
+     - +0.007
+     - 0
+     - 0
+     - 1,625,136 die
+   * - ``024-rebuild-on-mended-rtl``
+     - scan_correlator_lp
+     - release sign-off
+     - +0.694
+     - 0
+     - +0.076
+     - 0
+     - 0
+     - 8,622,551 die
+   * - ``024-rebuild-on-mended-rtl``
+     - segment_correlator_compact
+     - release sign-off
+     - +0.612
+     - 0
+     - +0.038
+     - 0
+     - 0
+     - 1,249,737 die
+   * - ``024-rebuild-on-mended-rtl``
+     - scan_correlator_compact
+     - release sign-off
+     - +0.859
+     - 0
+     - +0.097
+     - 0
+     - 0
+     - 6,681,201 die
 
 The pictures in this folder are written by ``flow/lib/picture.tcl``, after
 placement for ``*_place.png`` and with ``FLOW_PICTURE_STAGE=final`` on each
