@@ -93,9 +93,10 @@ sign-off runs of every configuration on the working build:
   ``rst_core_n`` to -0.226 ns; it now leaves them alone where the patch
   adds no load. Setup then missed by -0.016 ns on the blanking compare,
   whose wires the repair's estimate read 0.25 ns better than extraction,
-  so the repair margin went from 0.05 to 0.3 ns (at 0.15 ns it missed by
-  -0.040 ns). The change now counts 455 changed cells, 1.96% of the top
-  against 2%.
+  so the repair margin went from 0.05 to 0.25 ns (at 0.15 ns it missed by
+  -0.040 ns, and at 0.3 ns it changed 455 cells, 2.003% of the start's
+  22,716 against the own check's 2%). The change now counts 432 changed
+  cells, 1.90%.
 * **Top metal-only change.** With every other net held, the spare AND2
   beside the chosen OR2 had no access point from Metal2, in three clusters
   in turn. The change's nets now route on Metal1 to Metal5 (Metal1 was
@@ -104,7 +105,11 @@ sign-off runs of every configuration on the working build:
 * **Compact outline.** The low-power netlist grew by 106 cells, and the
   outline derived at 68% grew the top to 6,702,456 um2 against the goal of
   6,700,000 um2. The partition's die is now fixed at release 1.5's 915.84
-  by 1,364.58 um, at 68.18% as the placer counts it.
+  by 1,364.58 um, at 68.19% as the placer counts it. On the mended netlist
+  the partition then drew 16.014 mW on the workload against its goal of
+  16.0 mW, 3.24 mW of it in the clock tree, so its leaves now aim at
+  190 ps at the slow corner instead of 165 ps: 15.866 mW, the tree
+  routing to about 112 ps at the typical corner.
 
 .. list-table::
    :header-rows: 1
@@ -115,7 +120,7 @@ sign-off runs of every configuration on the working build:
    * - ``scan_correlator_blanking``
      - equivalence fails on ``out_data[8]``; setup -0.012 ns, shift
        recovery -0.226 ns
-     - equivalent; setup +0.484 ns
+     - equivalent; setup +0.552 ns
    * - ``scan_correlator_metal``
      - stage stops (no access point); as ``scan_correlator_spares``
      - routes with the nearest OR2; setup +0.483 ns
