@@ -7,7 +7,35 @@ set_dont_use $repair_dont_use
 
 # PORT BUFFERS
 # Every port that switches gets a buffer of its own. Setup repair takes out the buffers on the tightest input
-# paths unless their port nets are left alone.
+# paths unless their port nets are left alone. Where placement has already given an input port a single buffer,
+# buffer_ports adds none, and that buffer may stand far inside the core. An implementation may name the inputs
+# (port_buffers_at_ports, a list of patterns) whose single buffer is drawn back to its port, so that the port net
+# is short and repair buffers the wire beyond it.
+if {[info exists port_buffers_at_ports]} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set moved 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} continue
+    set matched 0
+    foreach pattern $port_buffers_at_ports {
+      if {[string match $pattern [$bterm getName]]} {
+        set matched 1
+      }
+    }
+    set loads [[$bterm getNet] getITerms]
+    if {!$matched || [llength $loads] != 1} continue
+    set buffer [[lindex $loads 0] getInst]
+    if {![string match *_buf_* [[$buffer getMaster] getName]] || [$buffer getPlacementStatus] ne "PLACED"} continue
+    set port [$bterm getBBox]
+    set x [expr {min(max([$port xCenter], [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+    set y [expr {min(max([$port yCenter], [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr moved
+  }
+  puts "PORTS: $moved input buffers drawn back to their ports"
+}
 buffer_ports -inputs -outputs
 foreach bterm [[ord::get_db_block] getBTerms] {
   set net [$bterm getNet]

@@ -22,3 +22,9 @@ set clock_balance_offset 0.25
 # HOLD ECO
 # Repair on the routed top's own extraction, with a little more margin than the kit-update ECO takes.
 set eco_hold_margin 0.04
+
+# SCAN INPUT BUFFERS
+# Placement gave each scan input one buffer up to 1.7 mm inside the core, towards the partition that it feeds,
+# and a port net of about 0.48 pF that the input slew limit held at 1.5 ns: flat timing in shift then missed by
+# 0.151 ns from scan_in[14] into partition 3. Each scan input's buffer is drawn back to its port.
+set port_buffers_at_ports {scan_in*}
