@@ -670,6 +670,24 @@ Runs
      - 0
      - 0
      - 6,681,201 die
+   * - ``025-scan-input-buffers``
+     - scan_correlator_lp
+     - release sign-off
+     - +0.419
+     - 0
+     - +0.073
+     - 0
+     - 0
+     - 8,622,551 die
+   * - ``025-scan-input-buffers``
+     - scan_correlator_compact
+     - release sign-off
+     - +0.849
+     - 0
+     - +0.093
+     - 0
+     - 0
+     - 6,681,201 die
 
 The pictures in this folder are written by ``flow/lib/picture.tcl``, after
 placement for ``*_place.png`` and with ``FLOW_PICTURE_STAGE=final`` on each
@@ -680,10 +698,11 @@ the spare bases and the low-power and compact levels. They are reduced with
 ImageMagick (``convert -resize 700x -colors 64``, 1000 pixels wide for the
 top). The pictures of the final layouts and the placements are those of the
 layouts that the mended RTL builds (the run record *Rebuild of every release
-on the mended RTL*). The congestion maps and trial pictures of release 1.5
+on the mended RTL*), and those of the tops of releases 1.4 and 1.5 are of
+the layouts of the run record *Scan input buffers of the low-power tops*. The congestion maps and trial pictures of release 1.5
 come from ``flow/lib/congestion_map.tcl`` (``make congestion-LEVEL_compact``,
 and the same script on the trial builds), 400 pixels wide and 500 for the
 close views, and show the layouts of the record *Area recovery of release
 1.5*. The sign-off excerpts ``*_signoff.txt`` are the check lines of each
-configuration's own log in the release run of the mended RTL, each with its
+configuration's own log in the release run of commit 3d18b6d, each with its
 figures line.

@@ -44,19 +44,19 @@ scan_correlator_blanking,synth_cells,17351
 scan_correlator_blanking,timed_endpoints,17657
 scan_correlator_blanking,wire_length_um,2.39658e+06
 scan_correlator_compact,bench_throughput,1
-scan_correlator_compact,cell_area_um2,397727
+scan_correlator_compact,cell_area_um2,393866
 scan_correlator_compact,core_area_um2,6.59649e+06
 scan_correlator_compact,die_area_um2,6.6812e+06
 scan_correlator_compact,excepted_endpoints,1700
 scan_correlator_compact,exceptions,9
-scan_correlator_compact,hold_slack_ns,0.097242
+scan_correlator_compact,hold_slack_ns,0.092843
 scan_correlator_compact,max_delays_ns,8
 scan_correlator_compact,period_ns,8.695
-scan_correlator_compact,power_mw,82.4158
-scan_correlator_compact,setup_slack_ns,0.859137
+scan_correlator_compact,power_mw,82.4124
+scan_correlator_compact,setup_slack_ns,0.848991
 scan_correlator_compact,synth_cells,13860
 scan_correlator_compact,timed_endpoints,17855
-scan_correlator_compact,wire_length_um,2.11214e+06
+scan_correlator_compact,wire_length_um,2.1151e+06
 scan_correlator_eco,bench_throughput,1
 scan_correlator_eco,cell_area_um2,409029
 scan_correlator_eco,core_area_um2,8.5264e+06
@@ -74,19 +74,19 @@ scan_correlator_eco,synth_cells,17152
 scan_correlator_eco,timed_endpoints,17559
 scan_correlator_eco,wire_length_um,2.31967e+06
 scan_correlator_lp,bench_throughput,1
-scan_correlator_lp,cell_area_um2,409272
+scan_correlator_lp,cell_area_um2,405052
 scan_correlator_lp,core_area_um2,8.5264e+06
 scan_correlator_lp,die_area_um2,8.62255e+06
 scan_correlator_lp,excepted_endpoints,1700
 scan_correlator_lp,exceptions,9
-scan_correlator_lp,hold_slack_ns,0.075683
+scan_correlator_lp,hold_slack_ns,0.07313
 scan_correlator_lp,max_delays_ns,8
 scan_correlator_lp,period_ns,8.695
-scan_correlator_lp,power_mw,83.5279
-scan_correlator_lp,setup_slack_ns,0.69354
+scan_correlator_lp,power_mw,83.5323
+scan_correlator_lp,setup_slack_ns,0.418719
 scan_correlator_lp,synth_cells,13860
 scan_correlator_lp,timed_endpoints,17855
-scan_correlator_lp,wire_length_um,2.32004e+06
+scan_correlator_lp,wire_length_um,2.32747e+06
 scan_correlator_metal,bench_throughput,1
 scan_correlator_metal,cell_area_um2,424404
 scan_correlator_metal,core_area_um2,8.5264e+06
