@@ -130,5 +130,7 @@ which was the reset's recovery into partition 3 in ``shift``
 Not run
 -------
 
-The kit's own DRC script was not run over the two changed tops. CI was run
-on the commit that adds this record (README, *Build and test*).
+The kit's own DRC script was not run over the two changed tops.
+
+CI (``.ci/run``, a clean clone of commit 4fcf634, which adds this record,
+with an empty ``HOME``) passed in 55 minutes, alone on this machine.
